@@ -53,3 +53,15 @@ route:
 finish:
 	$(ORFS) finish
 include mk/measure.mk
+
+# Hand-off views: timing model per corner, each in a session of its own,
+# then the abstract LEF, netlist, SPEF, constraints and GDS.
+VIEWS_DIR ?= $(WORK)/views
+.PHONY: views
+views:
+	@test -f $(WORK)/results/asap7/elmali_tcm/base/6_final.odb || { echo "views: no routed database, run make finish"; false; }
+	for corner in fast slow; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			CORNERS=$$corner TCM_VIEWS_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
+	done
+	@ls -l $(VIEWS_DIR)

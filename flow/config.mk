@@ -75,9 +75,11 @@ export POST_CTS_TCL = $(TCM_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree is built without insertion delay, which would otherwise add about
 # 100 ps of delay buffers to every branch to wait for the clock gates' own
-# subtrees. POST_CTS_TCL lifts the gates up the tree instead.
+# subtrees. POST_CTS_TCL lifts the gates up the tree instead. The tree's
+# buffers are SLVT: about 15% less delay a stage than LVT, for a few hundred
+# of some 70,000 instances (the SLVT share stays far under its limit).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+                  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 

@@ -3,11 +3,15 @@ source $::env(TCM_FLOW_DIR)/setup.tcl
 
 set block [ord::get_db_block]
 
-# Clock gates onto earlier taps
-# The tree is built without insertion delay, so every gate sits at leaf level
-# and its flops arrive a gate and a subtree after the free-running ones. Each
-# gate moves up to the tree net nearby whose arrival, plus the gate's own
-# subtree latency, comes closest to the mean arrival of the free flops.
+# Constraints with the tree
+# Port budgets count from the mean clock arrival at the registers, which is
+# known only now. scan_en is left free, so that hold repair sees the shift
+# paths through SI as well as the functional ones.
+set ::clock_tree_built 1
+source $::env(TCM_FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+
+# Clock tree procedures
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -51,58 +55,64 @@ proc sink_mean {nets} {
     return [expr {$count ? $sum / $count : 0.0}]
 }
 
-set reach [tcm::dbu 40.0]
-set gate_margin 30.0
-set tap_penalty 10.0
-foreach mux {u_core_clock_mux.u_cell u_reg_clock_mux.u_cell} {
-    set tree [clock_nets [[[$block findInst $mux] findITerm Y] getNet]]
-    set gates {}
-    set taps {}
-    foreach net $tree {
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
-            lappend taps [list $net [$driver getInst] [pin_arrival [$driver getInst] Y]]
-        }
+# Small gated subtrees collapsed
+# The clock gate clones of PRE_CTS_TCL drive at most 16 flops each, and the
+# tree builder still put one or two buffer levels under each. A gate whose subtree
+# holds no more than collapse_max sinks and only buffers drives its sinks
+# itself, which takes those levels out of the gated flops' insertion delay.
+# The tree builder's dummy loads (inverters with no output) go with them.
+set collapse_max 32
+set collapsed 0
+set gates [lmap inst [$block getInsts] {
+    expr {[regexp {^ICG} [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+foreach inst $gates {
+    set gclk [[$inst findITerm GCLK] getNet]
+    set subtree [clock_nets $gclk]
+    if {[llength $subtree] < 2} continue
+    set sinks {}
+    set buffers {}
+    set inverted 0
+    foreach net $subtree {
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
-                lappend gates [$iterm getInst]
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^INV} [$master getName]]} {
+                if {[[[$iterm getInst] findITerm Y] getNet] eq "NULL"} {
+                    lappend buffers [$iterm getInst]
+                } else {
+                    set inverted 1
+                }
+            } elseif {[regexp {^BUF} [$master getName]]} {
+                lappend buffers [$iterm getInst]
+            } else {
+                lappend sinks $iterm
             }
         }
     }
-    if {![llength $gates]} continue
-    set free_mean [sink_mean $tree]
-
-    # A gate moves up by no more than its enable's setup slack, less a
-    # margin, and each tap takes a penalty for every gate already on it.
-    set users {}
-    foreach gate $gates {
-        set before [pin_arrival $gate CLK]
-        set subtree [sink_mean [clock_nets [[$gate findITerm GCLK] getNet]]]
-        set target [expr {$free_mean - ($subtree - $before)}]
-        set enable_slack [get_property [get_pins "[$gate getName]/ENA"] slack_max]
-        set target [expr {max($target, $before - max(0.0, $enable_slack - $gate_margin))}]
-        lassign [$gate getLocation] gate_x gate_y
-        set best ""
-        set best_error 1e30
-        foreach tap $taps {
-            lassign $tap net driver arrival
-            lassign [$driver getLocation] x y
-            if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} continue
-            set used [expr {[dict exists $users [$net getName]] ? [dict get $users [$net getName]] : 0}]
-            set error [expr {abs($arrival - $target) + $tap_penalty * $used}]
-            if {$error < $best_error} {
-                set best $net
-                set best_error $error
-            }
+    if {$inverted || [llength $sinks] > $collapse_max} continue
+    foreach buffer $buffers {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        if {$output ne "NULL" && $output ne $gclk} {
+            odb::dbNet_destroy $output
         }
-        if {$best eq "" || $target >= $before - $tap_penalty} continue
-        dict incr users [$best getName]
-        set clock_pin [$gate findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $best
-        puts [format "cts_post: %s clock from %.0f to about %.0f ps, on %s" [$gate getName] $before $target [$best getName]]
     }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $gclk
+    }
+    incr collapsed
 }
+puts "cts_post: $collapsed gated subtrees collapsed into their gates"
+
+# Gates stay on the leaf nets where the tree builder put them: with the
+# subtrees collapsed, a gated flop arrives one gate (about 30 ps) after the
+# free flops. Moving 300 gates up the tree instead loaded its upper nets
+# with their clock pins and wires, and every leaf arrived some 50 ps later.
+estimate_parasitics -placement
+set reach [tcm::dbu 40.0]
+set tap_penalty 10.0
 
 # Macro clock pins onto the register tree
 # Each register file is clocked about 100 ps ahead of the mean flop. The read
@@ -149,6 +159,7 @@ dict for {name iterms} $macros {
     foreach net $tree {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} continue
+        if {[string match clkbuf_macro_* [[$driver getInst] getName]]} continue
         lassign [[$driver getInst] getLocation] x y
         if {abs($x - $buffer_x) + abs($y - $pin_y) > $reach} continue
         set used [expr {[dict exists $users [$net getName]] ? [dict get $users [$net getName]] : 0}]
@@ -168,11 +179,8 @@ dict for {name iterms} $macros {
 }
 detailed_placement
 
-# Constraints with the tree
-# Port budgets count from the mean clock arrival at the registers, which is
-# known only now. scan_en is left free, so that hold repair sees the shift
-# paths through SI as well as the functional ones.
-set ::clock_tree_built 1
+# The constraints again, since the port budgets follow the mean register
+# arrival, which the collapsed subtrees and the macros have changed.
 source $::env(TCM_FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 

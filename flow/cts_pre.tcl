@@ -7,8 +7,8 @@ set block [ord::get_db_block]
 # The core mux sits in the south-west corner between the core_clk and
 # scan_clk pins, the register mux below the reg_clk pin. Each is legalized
 # there and then held FIRM, because the tree builder otherwise pulls its
-# root driver to the middle of the sinks. The LVT twin of the AO22 saves
-# about 20 ps of insertion delay.
+# root driver to the middle of the sinks. The SLVT twin of the AO22 took 73
+# ps as LVT on the first tree with clones.
 proc port_location {name} {
     set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -22,7 +22,7 @@ lassign [port_location reg_clk] reg_clk_x -
 set mux_places [list \
     u_core_clock_mux.u_cell [list [expr {max($scan_clk_x, [$core xMin] + $inset)}] [expr {max($core_clk_y, [$core yMin] + $inset)}]] \
     u_reg_clock_mux.u_cell [list [expr {max($reg_clk_x, [$core xMin] + $inset)}] [expr {[$core yMax] - 2 * $inset}]]]
-set mux_master [[ord::get_db] findMaster AO22x2_ASAP7_75t_L]
+set mux_master [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
 set muxes {}
 foreach {name place} $mux_places {
     set mux [$block findInst $name]
@@ -34,6 +34,96 @@ foreach {name place} $mux_places {
     $mux setPlacementStatus PLACED
     lappend muxes $mux
 }
+# Clock gate clones
+# A rank gate drives some 400 flops spread over the rank state, so its own
+# subtree takes two or three buffer levels and its flops arrive last even
+# with the gate lifted to the earliest tree net within reach (412 ps on tree
+# 3). With groups of 25, one ICGx4 still took 46 ps and left 93 ps of slew
+# at SS. Each gate with more sinks than a cluster gets clones with the same
+# enable and test enable, one for each group of nearby sinks, found by
+# halving the sinks along the longer side of their box until a group fits.
+# A clone sits at its group's centre, so its subtree is a buffer level or
+# none, and POST_CTS_TCL then hangs it on a tree net near the leaves.
+set cluster_max 16
+
+proc sink_location {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    return [list $x $y]
+}
+
+proc split_sinks {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex [sink_location $sink] 0}]
+    set ys [lmap sink $sinks {lindex [sink_location $sink] 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$wide ? 0 : 1}]
+    set keyed [lmap sink $sinks {list [lindex [sink_location $sink] $axis] [[$sink getInst] getName] $sink}]
+    set ordered [lmap item [lsort -index 0 -integer [lsort -index 1 $keyed]] {lindex $item 2}]
+    set half [expr {[llength $ordered] / 2}]
+    return [concat [split_sinks [lrange $ordered 0 [expr {$half - 1}]] $limit] \
+                   [split_sinks [lrange $ordered $half end] $limit]]
+}
+
+set clones 0
+set gates [lmap inst [$block getInsts] {
+    expr {[regexp {^ICG} [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+
+# Every clock gate takes the SLVT twin of its cell: on the first tree with
+# clones the RVT ICGx4 had 127 ps of enable setup, which bounds how far up the
+# tree POST_CTS_TCL can move it.
+foreach gate $gates {
+    set name [regsub {_ASAP7_75t_[A-Z]+$} [[$gate getMaster] getName] _ASAP7_75t_SL]
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "cts_pre: no master $name for [$gate getName]"
+    }
+    $gate swapMaster $master
+}
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} continue
+    set sinks [lmap iterm [$gclk getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+    if {[llength $sinks] <= $cluster_max} continue
+    set groups [split_sinks $sinks $cluster_max]
+    set index 0
+    foreach group $groups {
+        set xs [lmap sink $group {lindex [sink_location $sink] 0}]
+        set ys [lmap sink $group {lindex [sink_location $sink] 1}]
+        set centre [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+        if {$index == 0} {
+            $gate setLocation {*}$centre
+        } else {
+            set clone [odb::dbInst_create $block [$gate getMaster] "clkgate_clone_$clones"]
+            foreach iterm [$gate getITerms] {
+                set net [$iterm getNet]
+                set pin [[$iterm getMTerm] getName]
+                if {$net eq "NULL" || $pin eq "GCLK"} continue
+                [$clone findITerm $pin] connect $net
+            }
+            set net [odb::dbNet_create $block "clknet_clone_$clones"]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            foreach sink $group {
+                $sink disconnect
+                $sink connect $net
+            }
+            $clone setLocation {*}$centre
+            $clone setPlacementStatus PLACED
+            incr clones
+        }
+        incr index
+    }
+    puts "cts_pre: [$gate getName] drives [llength $sinks] sinks, split into [llength $groups] gates"
+}
+puts "cts_pre: $clones clock gate clones"
+
 detailed_placement
 foreach mux $muxes {
     $mux setPlacementStatus FIRM
