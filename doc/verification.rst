@@ -110,9 +110,11 @@ Runs
      - Core reset alone in mid-traffic (with a violation in flight and slots
        ignored during the reset and at the first edge after it), core reset
        during a read and late in a write, register reset alone in mid-access
-       with traffic running, both resets together, a pair in the first checked
-       core cycle and a register access in the first reg_clk cycle after each
-       reset.
+       with traffic running, a write to ``INTERVAL[2]`` and one to ``LOST``
+       raised in the reg_clk cycle in which ``reg_rst_n`` falls (the register
+       side still takes them, and neither may land), both resets together, a
+       pair in the first checked core cycle and a register access in the first
+       reg_clk cycle after each reset.
      - DR-4, DR-6
    * - ``+test=registers``
      - ID, CONFIG, reset values, read-only and unmapped addresses, interval
@@ -175,6 +177,16 @@ Not covered here
 The bench runs the RTL at its default ``STAMP_WIDTH`` only, because a sign-off
 bench does not override parameters. Scan shift, the four-state reset
 simulation and gate-level runs are separate checks.
+
+Two mutants that the sign-off mutation check draws survive because no input
+sequence makes them change an output. Clearing bit 0 of ``first_write_age`` in
+a rank's age update (``rtl/tcm_rank_state.sv``) keeps a stamp written by slot 0
+live for one more tick only once it is more than ``2^(STAMP_WIDTH-2)`` CK old,
+where its difference is still exact and above every interval, so no rule can
+fire on it. Letting the second-push write of the record order queue
+(``rtl/tcm_record_fifo.sv``) fire in a cycle that pushes fewer than two records
+writes only the entry just past the last queued record, which a later push
+overwrites before the drain can read it.
 
 Random traffic never sends a column command to a bank within 66 CK after an
 RDA or WRA to it, because such a sequence is illegal in DDR4. The directed

@@ -45,6 +45,7 @@ RESET_AFTER_REQUEST = 0x02
 
 REG_RESET_ABANDON = 0x01
 REG_RESET_FIRST_ACCESS = 0x02
+REG_RESET_WRITE = 0x04
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -223,17 +224,24 @@ class Case:
         self.model.reset_core()
         self.recent = []
 
-    def reg_reset(self, cycles=5, abandon=None, abandon_delay=1, first=None):
+    def reg_reset(self, cycles=5, abandon=None, abandon_delay=1, first=None, write=None):
+        """Register reset; write is an (address, data) access raised as the reset asserts."""
+        if abandon is not None and write is not None:
+            raise AssertionError(f"{self.name}: a register reset takes one access")
         flags = 0
         f0 = f1 = f3 = 0
+        f2 = abandon_delay
         if abandon is not None:
             flags |= REG_RESET_ABANDON
             f0 = abandon
+        if write is not None:
+            flags |= REG_RESET_WRITE
+            f0, f2 = write
         if first is not None:
             flags |= REG_RESET_FIRST_ACCESS
             f1 = first
             f3 = self.model.read_register(first)
-        self._step(OP_REG_RESET, flags=flags, f3=f3, f2=abandon_delay, f1=f1, f0=f0, arg=cycles)
+        self._step(OP_REG_RESET, flags=flags, f3=f3, f2=f2, f1=f1, f0=f0, arg=cycles)
 
     def mark(self, number):
         self._step(OP_MARK, arg=number)
@@ -1199,6 +1207,19 @@ def build_resets():
     traffic.run(300)
     case.reg_wait()
     case.read_counters()
+
+    # The register side still takes the write at the next reg_clk edge, but the
+    # core sees the reset first and must leave the register unchanged.
+    case.phase("write raised as the register reset asserts, traffic running")
+    traffic.run(100)
+    case.reg_reset(cycles=5, write=(m.ADDR_INTERVAL + m.TRAS, 61), first=m.ADDR_INTERVAL + m.TRAS)
+    traffic.run(200)
+    case.reg_wait()
+    case.reg_reset(cycles=4, write=(m.ADDR_LOST, 0x5A5A5A5A), first=m.ADDR_LOST)
+    traffic.run(200)
+    case.reg_wait()
+    case.reg_read(m.ADDR_INTERVAL + m.TRAS)
+    case.reg_read(m.ADDR_LOST)
 
     case.phase("both resets together, mid-traffic and mid-access")
     stamp = traffic_then_tail(55, traffic.stamp + 2000, 150)

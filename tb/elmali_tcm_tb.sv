@@ -398,11 +398,20 @@ module elmali_tcm_tb;
     end
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
+    if (flags[2]) begin
+      // Raise a write with the reset and drop it after one edge. It must not land.
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = item[41:32];
+      reg_wdata = item[127:96];
+    end
     expect_ack = 1'b0;
     ack_grace = 1'b1;
     previous_access_clean = 1'b0;
     @(negedge reg_clk);
     ack_grace = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
     for (int i = 1; i < item[31:0]; i++) begin
       if (reg_ack !== 1'b0) fail("reg_ack not low in register reset");
       @(negedge reg_clk);
