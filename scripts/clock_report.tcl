@@ -240,7 +240,7 @@ if {![file exists $schedule_file]} {
     }
     set row 0
     foreach line [lrange $lines 1 end] {
-        if {[string trim $line] eq ""} continue
+        if {[string trim $line] eq "" || [string match "#*" $line]} continue
         incr row
         if {![regexp {^([^,]*),([^,]*),(.*)$} $line -> pattern offset reason]} {
             miss "schedule row $row has fewer than three columns: $line"

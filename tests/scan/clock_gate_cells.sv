@@ -17,3 +17,15 @@ module ICGx4_ASAP7_75t_R (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+// SLVT twin, which the clock tree step swaps in
+module ICGx4_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  ICGx4_ASAP7_75t_R u_cell (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule

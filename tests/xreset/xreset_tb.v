@@ -61,14 +61,16 @@ module xreset_tb;
   reg     checking = 1'b0;
 
   // Control outputs, every core cycle once reset has acted
+  // scan_out is left out. In the built netlist it is the last flop of each
+  // chain, which holds unreset data in functional mode.
   always @(negedge core_clk) begin
     if (checking) begin
       checks = checks + 1;
-      if (^{trig_flag, trig_class, rec_valid, reg_ack, scan_out} === 1'bx) begin
+      if (^{trig_flag, trig_class, rec_valid, reg_ack} === 1'bx) begin
         errors = errors + 1;
         if (errors < 10)
-          $display("XRESET unknown at %0t: trig_flag=%b trig_class=%b rec_valid=%b reg_ack=%b scan_out=%b",
-                   $time, trig_flag, trig_class, rec_valid, reg_ack, scan_out);
+          $display("XRESET unknown at %0t: trig_flag=%b trig_class=%b rec_valid=%b reg_ack=%b",
+                   $time, trig_flag, trig_class, rec_valid, reg_ack);
       end
       if (reg_ack === 1'b1 && ^reg_rdata === 1'bx) begin
         errors = errors + 1;
