@@ -3,10 +3,15 @@ include = "signoff/elmali_tcm.limits.toml"
 design = "design.json"
 patience = 3
 
+# The routed block is the flow's base variant, or eco after the timing ECO
+# (signoff run ... -D variant=eco).
+[vars]
+variant = "base"
+
 [files]
 synth = "build/elmali_tcm/results/asap7/elmali_tcm/base/1_2_yosys.v"
-odb = "build/elmali_tcm/results/asap7/elmali_tcm/base/6_final.odb"
-gds = "build/elmali_tcm/results/asap7/elmali_tcm/base/6_final.gds"
+odb = "build/elmali_tcm/results/asap7/elmali_tcm/$variant/6_final.odb"
+gds = "build/elmali_tcm/results/asap7/elmali_tcm/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
