@@ -219,12 +219,13 @@ centre, back to the west (trigger) and east to the records.
 The die is a rectangle 1.5 times as tall as wide. It is sized for 54%
 utilization ((synthesized standard-cell area + macro area) / core area) at the
 first floorplan, and fixed at RTL freeze. The macros take 2,435 um2 (eight of
-234 um2 and two of 281 um2). The first placement run synthesized 8,065 um2 of
-standard cells, so the core needs (8,065 + 2,435) / 0.54 = 19,444 um2, which
-is 113.5 by 171.5 um at an aspect of 1.5. With a 1.08 um margin on every side
-the die is 115.668 by 173.610 um. The plan's first estimate of 5,500 um2 of
-cells (a die near 100 by 150 um) was low, mainly because the rank register
-file holds about half the flops. Macros sit on the routing grid with a 2 um halo.
+234 um2 and two of 281 um2). The frozen RTL synthesizes to 8,255 um2 of
+standard cells by the floorplan's count, so the core needs (8,255 + 2,435) /
+0.54 = 19,796 um2. On the placement grid that is a core of 114.534 by 172.800
+um (19,791 um2, 54.01%), and with a 1.08 um margin on every side the die is
+116.694 by 174.960 um (20,417 um2, aspect 1.4993). The plan's first estimate
+of 5,500 um2 of cells (a die near 100 by 150 um) was low, mainly because the
+rank register file holds about half the flops. Macros sit on the routing grid with a 2 um halo.
 Their pin faces look straight into the logic they serve, so we reserve no empty
 channel, and a partial placement blockage a few um deep at each pin cluster
 keeps the pin escapes routable.
