@@ -4,6 +4,10 @@ FLOW_HOME ?= /opt/orfs/flow
 WORK ?= build/elmali_tcm
 RTL_DIR ?= rtl
 
+# The final report opens the GUI to save its pictures, which aborts the
+# stage without a display unless Qt draws offscreen.
+export QT_QPA_PLATFORM ?= offscreen
+
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
 # DFFHQx4 has no scan twin. SDF* stays usable, so that the resizer can size
 # the scan flops that the floorplan step swaps in.
@@ -18,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 REPORTS = $(WORK)/reports/asap7/elmali_tcm/base
 
-.PHONY: synth floorplan place cts grt route finish
+.PHONY: synth floorplan place cts grt route finish eco views
 
 synth:
 	$(ORFS) synth
@@ -65,3 +69,12 @@ views:
 			CORNERS=$$corner TCM_VIEWS_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
 	done
 	@ls -l $(VIEWS_DIR)
+
+# Timing ECO on the routed database, as the eco variant: repair at both
+# corners with OpenRCX parasitics (or sign-off's, from ECO_SPEF_DIR), then
+# the final report and GDS of the variant.
+ECO_SPEF_DIR ?=
+eco:
+	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		TCM_ECO_SOURCE=$(abspath $(WORK)/results/asap7/elmali_tcm/base) TCM_ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

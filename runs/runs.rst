@@ -68,3 +68,23 @@ macros.
      - not run
      - 
      - 
+   * - `placement-3 <tree-4.rst>`_
+     - d816e3f (frozen), STAMP_WIDTH 12, scan stitched
+     - detailed placement
+     - 
+     - 
+     - not judged
+     - 
+     - not run
+     - 
+     - 
+   * - `tree-4 <tree-4.rst>`_
+     - same
+     - global route
+     - -19.8 (after hold buffers; +5.3 after repair)
+     - 
+     - +1.1 FF (flow, scan_en free)
+     - 0
+     - not run
+     - 9,636
+     - 70,791
