@@ -74,6 +74,40 @@ One scan input (``g_rank[0].stamps[98]/SI``) stayed at -33.9 ps after its
 database gave 70,791 cells, 0.90% of cell area in hold buffers, 16.7% SLVT
 and 61.4% utilization.
 
-What was not checked here: the setup miss after the hold buffers has not been
-traced to its path, and no detailed routing, extraction or sign-off check had
-run on tree 4 when this record was written.
+The setup miss after the hold buffers sits on one path, from
+``u_rank_state.primary_stamp[172]`` into ``g_checker[0].u_checker.measured[168]``.
+The flop's QN takes 248 ps into a heavily loaded net and the XNOR behind it
+another 358 ps, so a resize or a buffer on that net should recover it in the
+ECO after routing.
+
+Detailed routing
+----------------
+
+Detailed routing of this database (8 threads) was slow to converge::
+
+    [INFO DRT-0199]   Number of violations = 44618.     (pass 0, 38 min)
+    [INFO DRT-0199]   Number of violations = 10440.     (pass 1, 58 min)
+    [INFO DRT-0199]   Number of violations = 9575.      (pass 2, 45 min)
+
+The first pass left most of its violations on M2 and M3 (M2 end-of-line
+keep-out 10,257, M3 spacing 5,139, shorts 3,853 on M2 and 2,909 on M3), where
+pin access and the local wiring meet. Global routing had put 52% of M2 and 70%
+of M3 to use while M4, M6 and M7 stayed between 24 and 35%.
+
+To move wiring off M2 and M3, a copy of the tree 4 database was globally
+routed with the layer derating raised from the platform's 0.25 to 0.45 on
+M2 and 0.40 on M3, and set to 0.20 on M4 to M7 (4 threads)::
+
+    Layer   Usage, platform derating   Usage, raised on M2 and M3
+    M2      51.6%                      56.0% (175 k of 313 k, demand -23%)
+    M3      70.5%                      73.3% (348 k of 474 k, demand -20%)
+    M4      35.1%                      41.9%
+    M5      55.0%                      60.6%
+    M6      23.6%                      28.4%
+    M7      31.2%                      40.1%
+
+The first global route reached no overflow after 14 extra iterations, with
+0.7% more wire. The incremental route after the repair then stopped with
+GRT-0116 (congestion), so these values are too tight for the repair that
+follows, and a milder setting remains to be judged at global route before
+the next detailed route.

@@ -9,7 +9,7 @@ valid/ready stream. It is one flat ASAP7 block with ten fakeregfile macros
 (eight for the two-write, two-read bank table and two for the record FIFOs),
 built for 900 MHz at the SS corner. The analyzer places four copies.
 
-![Placed layout](runs/layout.png)
+![Layout after global route, tree 4](runs/layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit d816e3f (see below).
 The RTL, testbench, models and the flow through placement pass CI. The back
@@ -54,8 +54,9 @@ is recorded in `runs/` with its cause. The outline is fixed with it: core
 
 Open items stand in `signoff/pending`. STAMP_WIDTH is 12, the narrowest the
 rule intervals allow, because the block exceeds its planned instance count
-even there (`runs/synthesis-size.rst`). The layout picture is of the first
-placement (`runs/placement-1.rst`).
+even there (`runs/synthesis-size.rst`). The layout picture is of tree 4 after
+global route (placed cells, macros and power grid, no signal wires), drawn by
+`scripts/layout_picture.py`.
 
 ## Layout of the repository
 
