@@ -88,6 +88,13 @@ Detailed routing of this database (8 threads) was slow to converge::
     [INFO DRT-0199]   Number of violations = 44618.     (pass 0, 38 min)
     [INFO DRT-0199]   Number of violations = 10440.     (pass 1, 58 min)
     [INFO DRT-0199]   Number of violations = 9575.      (pass 2, 45 min)
+    [INFO DRT-0199]   Number of violations = 1008.      (pass 3, 35 min)
+    [INFO DRT-0199]   Number of violations = 338.       (pass 4, 9 min)
+
+Later passes took 4 to 7 minutes each and went 136, 116, 75, 52, 50, 41 and
+40 by pass 11 (about four hours after the start), all of them spacing and
+shorts on M2 and M3, scattered over the die. The router was still running
+when this record was written, so there is no routed database yet.
 
 The first pass left most of its violations on M2 and M3 (M2 end-of-line
 keep-out 10,257, M3 spacing 5,139, shorts 3,853 on M2 and 2,909 on M3), where

@@ -12,12 +12,15 @@ built for 900 MHz at the SS corner. The analyzer places four copies.
 ![Layout after global route, tree 4](runs/layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit d816e3f (see below).
-The RTL, testbench, models and the flow through placement pass CI. The back
-end has reached detailed routing on clock tree 4, whose clock figures now meet
-their targets at the tree's own parasitic estimates. No routed database, GDS
-or full `signoff` run exists yet, so no sign-off item beyond the function
-checks and the early checks has been judged. Figures below name the run or
-commit that gave them.
+The RTL, testbench, models and the flow through placement pass CI (`make ci`
+in a fresh clone of b6e1241 with an empty environment, 17 minutes at 4
+threads). Clock tree 4 meets its insertion, skew and port-register targets at
+the tree's own parasitic estimates. Detailed routing of tree 4 is converging
+slowly (40 violations after twelve passes, about four hours) and had not
+finished when these figures were written, so no routed database, GDS or full
+`signoff` run exists, and no sign-off item beyond the function checks and the
+early checks has been judged. Figures below name the run or commit that gave
+them.
 
 ## RTL freeze
 
