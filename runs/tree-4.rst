@@ -116,5 +116,20 @@ M2 and 0.40 on M3, and set to 0.20 on M4 to M7 (4 threads)::
 The first global route reached no overflow after 14 extra iterations, with
 0.7% more wire. The incremental route after the repair then stopped with
 GRT-0116 (congestion), so these values are too tight for the repair that
-follows, and a milder setting remains to be judged at global route before
-the next detailed route.
+follows.
+
+A milder setting (0.35 on M2, 0.30 on M3, 0.20 on M4 to M7, also 4 threads)
+passed every step of global routing. It moved less (M2 demand 196 k against
+226 k, M3 399 k against 436 k), but the repair at global-route parasitics
+closed hold within its margin, so ``flow/route_post.tcl`` had nothing left to
+do::
+
+    final | ... |    5.333 |   -31264.4 | ... | u_bank_table.fetch_state\[103\]$_DFF_P_/D
+    final | ... |   10.075 |      0.000 | u_capture.capture_stamp1[20]$_DFF_P_/D
+    route_post: 0 buffers on 0 register inputs
+    route_post: slow corner, setup WNS 5.3 ps, hold WNS 24.8 ps
+    route_post: fast corner, setup WNS 223.7 ps, hold WNS 10.1 ps
+
+That global route had 69,881 cells against 70,791. This setting is now in
+``flow/route_pre.tcl`` for the next run. Its detailed routing has not been
+tried, and the run with the platform setting above was made before the change.
