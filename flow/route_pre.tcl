@@ -7,3 +7,30 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
+
+# Clock leaf nets on default rules. The tree's nets carry the CTS rule of
+# double width spacing on every layer, and a leaf net must reach up to 16
+# flop clock pins on M1 and M2 among dense signal pins. The 40 violations
+# that detailed routing of tree 4 could not clear after twelve passes were
+# nearly all M2 spacing between such a leaf net and a flop pin or a rail
+# (runs/tree-4.rst). The trunk keeps the rule: a net keeps it when any of its
+# loads is a buffer, an inverter, a clock gate or the clock mux.
+set tcm_leaf_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] == "NULL" } { continue }
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { continue }
+    set master [[$iterm getInst] getMaster]
+    if { [$master isBlock] } { continue }
+    if { ![$master isSequential] || [string match ICG* [$master getName]] } {
+      set leaf 0
+      break
+    }
+  }
+  if { $leaf } {
+    $net setNonDefaultRule NULL
+    incr tcm_leaf_nets
+  }
+}
+puts "route_pre: $tcm_leaf_nets clock leaf nets on default rules"
