@@ -47,12 +47,8 @@ scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins; each enters two-flop synchronizers only, in its own domain and in the other one"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "scan_mode holds both internal resets off in shift mode and every flop takes SI, so the reset pins reach no register input"
+# In shift mode scan_mode holds both internal resets off and every flop
+# takes SI, so the reset pins reach no register there and need no entry.
 
 [[crossing]]
 scheme = "synchroniser"
