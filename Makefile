@@ -58,23 +58,31 @@ finish:
 	$(ORFS) finish
 include mk/measure.mk
 
-# Hand-off views: timing model per corner, each in a session of its own,
-# then the abstract LEF, netlist, SPEF, constraints and GDS.
+# Hand-off views of the signed-off variant (the eco one): timing model per
+# corner, each in a session of its own, then the abstract LEF, netlist, SPEF,
+# constraints and GDS.
 VIEWS_DIR ?= $(WORK)/views
+VIEWS_VARIANT ?= eco
 .PHONY: views
 views:
-	@test -f $(WORK)/results/asap7/elmali_tcm/base/6_final.odb || { echo "views: no routed database, run make finish"; false; }
+	@test -f $(WORK)/results/asap7/elmali_tcm/$(VIEWS_VARIANT)/6_final.odb || { echo "views: no routed database, run make eco"; false; }
 	for corner in fast slow; do \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+		$(ORFS) run FLOW_VARIANT=$(VIEWS_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 			CORNERS=$$corner TCM_VIEWS_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
 	done
 	@ls -l $(VIEWS_DIR)
 
-# Timing ECO on the routed database, as the eco variant: repair at both
-# corners with OpenRCX parasitics (or sign-off's, from ECO_SPEF_DIR), then
-# the final report and GDS of the variant.
-ECO_SPEF_DIR ?=
+# Timing ECO on a routed database: the functional mode (flow/eco_func.tcl),
+# then hold in shift mode and one routing step (flow/eco.tcl), both with the
+# parasitics of the sign-off run on the variant repaired, then the final
+# report and GDS of the new variant. The first round takes the base variant
+# to eco; a second one takes eco to eco2.
+ECO_FROM ?= base
+ECO_VARIANT ?= eco
+ECO_SPEF_DIR ?= build/signoff/elmali_tcm/parasitics
+ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) TCM_ECO_SOURCE=$(abspath $(WORK)/results/asap7/elmali_tcm/$(ECO_FROM)) \
+	TCM_ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) TCM_SHIFT_SDC=$(CURDIR)/constraints/elmali_tcm_shift.sdc
 eco:
-	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		TCM_ECO_SOURCE=$(abspath $(WORK)/results/asap7/elmali_tcm/base) TCM_ECO_SPEF_DIR=$(ECO_SPEF_DIR)
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) run $(ECO_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco_func.tcl RUN_LOG_NAME_STEM=6_eco_func
+	$(ORFS) run $(ECO_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

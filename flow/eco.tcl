@@ -1,66 +1,64 @@
-# Timing ECO on the routed block, written as 6_1_fill.odb of the eco variant
+# Timing ECO, second step: hold in shift mode, then one routing step for
+# every change of both steps, written as 6_1_fill.odb of the eco variant
+#
+# The flow repairs hold in the functional mode only. In shift mode scan_clk
+# reaches both domains through the clock muxes, so register-port flops that
+# the reg tree clocks about 100 ps ahead of the core tree launch into core
+# flops with hold checks that the functional mode does not have (the
+# crossings are bounded there by set_max_delay). This step repairs them with
+# the shift constraints, on 6_0_eco_func.odb of flow/eco_func.tcl, whose
+# port buffer on scan_clk they see. Parasitics are the sign-off extraction
+# of the base variant, as in the first step.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source $::env(TCM_FLOW_DIR)/setup.tcl
 
 set source_dir $::env(TCM_ECO_SOURCE)
 set out_dir $::env(RESULTS_DIR)
-read_db $source_dir/6_final.odb
+read_db $out_dir/6_0_eco_func.odb
 set block [ord::get_db_block]
 
-# Constraints and parasitics
-# The functional constraints with the tree built, and scan_en free, so that
-# the shift paths through SI keep their hold checks. Parasitics come from the
-# sign-off extraction of this layout when it is given, else from OpenRCX.
+set before {}
+set channel [open $out_dir/eco_before.txt]
+while {[gets $channel line] >= 0} {
+    dict set before {*}$line
+}
+close $channel
+set before_nets {}
+set channel [open $out_dir/eco_before_nets.txt]
+while {[gets $channel line] >= 0} {
+    dict set before_nets {*}$line
+}
+close $channel
+
 set ::clock_tree_built 1
-source $::env(TCM_FUNC_SDC)
-unset_case_analysis [get_ports scan_en]
+source $::env(TCM_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
-
-proc extract {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file join $::env(RESULTS_DIR) $name.spef]
-    write_spef $spef
-    read_spef $spef
-}
-define_process_corner -ext_model_index 0 X
-if {[info exists ::env(TCM_ECO_SPEF_DIR)] && $::env(TCM_ECO_SPEF_DIR) ne ""} {
-    foreach corner {slow fast} {
-        set spef $::env(TCM_ECO_SPEF_DIR)/$corner.spef
-        if {![file exists $spef]} {
-            error "eco: no $spef"
-        }
-        read_spef -corner $corner $spef
+foreach {corner name} {slow SS fast FF} {
+    set spef $::env(TCM_ECO_SPEF_DIR)/$name.spef
+    if {![file exists $spef]} {
+        error "eco: no $spef"
     }
-} else {
-    extract eco_before
+    read_spef -corner $corner $spef
 }
 
-proc report_slack {label} {
+proc report_hold {label} {
     foreach corner {slow fast} {
-        puts [format "eco: %s, %s corner, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $label $corner \
-            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-            [worst_slack -min -corner $corner]]
+        puts [format "eco: %s, shift mode, %s corner, setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
     }
 }
-report_slack "before"
-
-# Repair
-# Unchanged cells are locked, so that only new and resized cells move in
-# legalization, and every other net keeps its wires.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
+report_hold "before"
 remove_fillers
 source $::env(TCM_FLOW_DIR)/route_pre.tcl
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin 5 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
+report_hold "after"
 
+# Legalization
+# Unchanged cells are locked, so that only new and resized cells move, and
+# every other net keeps its wires.
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -78,7 +76,19 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] new or resized instances"
 
-# Wires of every net on a changed instance are routed again.
+# Routing
+# Wires of every net on a changed instance, and of every net whose pins
+# changed, are routed again. A first run left the nets of two cells whose
+# inputs repair_timing had swapped on their old wires, and the router then
+# stopped with DRT-0206 (a pin not reached). A pin of an untouched net can
+# also lose its access point to a new neighbour (DRT-1231): that net's wires
+# go too, and routing runs again.
+proc destroy_wires {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 set nets {}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -88,25 +98,56 @@ foreach inst $changed {
         }
     }
 }
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+set repinned 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $nets $name]} continue
+    set pins [lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
+        dict set nets $name $net
+        incr repinned
     }
 }
+puts "eco: $repinned nets with changed pins and no changed cell"
+dict for {name net} $nets {
+    destroy_wires $net
+}
 puts "eco: [dict size $nets] nets rerouted"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# A fresh global route gives every net its guide. The incremental one
+# (global_route -start_incremental, -end_incremental) kept the guides that
+# the database brought along, so the nets that flow/eco_func.tcl had made
+# got none and stayed unrouted (123 opens), and a rerouted clock leaf left
+# M5 and M6 and doubled its resistance. The router keeps the wires of every
+# net not listed above.
+global_route -congestion_iterations 30 -verbose
+
+set routing_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+for {set round 1} {1} {incr round} {
+    if {![catch {detailed_route {*}$routing_args} message]} break
+    if {$round == 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+        error "eco: detailed routing stopped: $message"
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "eco: detailed routing stopped at $pin_name, which names no instance"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    puts "eco: $pin_name has no access point; [$net getName] is routed again"
+    destroy_wires $net
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
 # Result
-# The slack below comes from a fresh OpenRCX extraction, while sign-off
-# extracts on its own.
-extract eco_after
-report_slack "after"
-
+# Written before any extraction: OpenRCX reorders every net's wires and
+# drops the router's patch shapes, which sign-off then reads as minimum-area
+# and corner-spacing errors. The final report extracts on its own.
 write_db $out_dir/6_1_fill.odb
 foreach name {6_1_fill.sdc 6_final.sdc} {
     file copy -force $source_dir/6_final.sdc $out_dir/$name

@@ -10,7 +10,7 @@ set corners $::env(CORNERS)
 if {[llength $corners] != 1} {
     error "views: one corner a session, got '$corners'"
 }
-set corner [lindex $corners 0]
+set view_corner [lindex $corners 0]
 set results $::env(RESULTS_DIR)
 set out $::env(TCM_VIEWS_DIR)
 file mkdir $out
@@ -45,11 +45,11 @@ read_spef $results/6_final.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name elmali_tcm_$corner $out/elmali_tcm_$corner.lib
-puts "views: $out/elmali_tcm_$corner.lib"
+write_timing_model -library_name elmali_tcm_$view_corner $out/elmali_tcm_$view_corner.lib
+puts "views: $out/elmali_tcm_$view_corner.lib"
 
 # Corner-free views, written with the slow corner
-if {$corner eq "slow"} {
+if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/elmali_tcm.lef
     write_verilog $out/elmali_tcm.v
     file copy -force $results/6_final.spef $out/elmali_tcm.spef

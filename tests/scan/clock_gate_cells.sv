@@ -29,3 +29,15 @@ module ICGx4_ASAP7_75t_SL (
   ICGx4_ASAP7_75t_R u_cell (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 
 endmodule
+
+// Strongest SLVT gate, which the timing ECO puts on clock gates with slow leaves
+module ICGx8DC_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  ICGx4_ASAP7_75t_R u_cell (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule
