@@ -58,11 +58,11 @@ finish:
 	$(ORFS) finish
 include mk/measure.mk
 
-# Hand-off views of the signed-off variant (the eco one): timing model per
+# Hand-off views of the variant of record (eco2): timing model per
 # corner, each in a session of its own, then the abstract LEF, netlist, SPEF,
 # constraints and GDS.
 VIEWS_DIR ?= $(WORK)/views
-VIEWS_VARIANT ?= eco
+VIEWS_VARIANT ?= eco2
 .PHONY: views
 views:
 	@test -f $(WORK)/results/asap7/elmali_tcm/$(VIEWS_VARIANT)/6_final.odb || { echo "views: no routed database, run make eco"; false; }

@@ -115,6 +115,8 @@ puts "eco_func: $upsized clock gates upsized"
 # 54 x 24 um) kept 69 ps at TT on ICGx8DC. The farther half of its flops,
 # by distance from the gate, move behind a BUFx8 at their centroid; the
 # repair below then takes care of hold at those flops, now clocked later.
+# In the second round (runs/route-1.rst) this printed its line for
+# clkgate_clone_259 but left no buffer in the database; the cause is open.
 set leaf_buffers 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $strong_gate} continue

@@ -166,3 +166,53 @@ three::
 Figures: cell area 9,623 um2, wire 715,994 um, power 83.8 mW (runs/signoff.csv).
 ``scripts/cell_report.tcl`` on it: 70,734 cells, hold buffers 1,356 (1.03% of
 cell area), SLVT 16.82%, utilization 61.36%.
+
+Second ECO round (eco2)
+-----------------------
+
+``make eco ECO_FROM=eco ECO_VARIANT=eco2 ECO_SPEF_DIR=build/signoff/eco/parasitics``
+started from the eco variant with its sign-off parasitics, which the first
+step reproduced exactly (setup -0.1 ps at SS, hold -6.0 ps at FF). It
+upsized one more clock gate (g_counter[19], 66.9 ps at SS), inserted 24
+slew buffers, resized one cell, swapped
+the inputs of one, and added 3 hold buffers (functional) and 4 (shift).
+34 cells changed and 73 nets were rerouted; detailed routing went 1,097 / 98
+/ 82 / 8 / 8 / 5 / 5 and cleared the last five in a stubborn-tiles pass.
+
+Its sign-off run (``-D variant=eco2 --out build/signoff/eco2 -j 11``) passed
+26 checks, setup and hold among them::
+
+    mode   corner   setup (ns)   hold (ns)
+    func   SS       +0.003515    +0.026492
+    func   TT       +0.19664     +0.016704
+    func   FF       +0.23528     +0.005789
+    shift  SS       +2.5131      +0.026492
+    shift  TT       +2.6497      +0.016704
+    shift  FF       +2.7253      +0.005789
+
+    drc    deck: 258 rules, no marker; gds/wires and gds/cells: 0
+    lvs    0 opens of 71,035 nets, 0 shorts, 0 of 298 ports unlabelled
+    ir     VDD 2.3491%, VSS 2.4744% (at most 3)
+    power  83.8 mW on the workload at TT
+
+It failed on the five pending rows for slack, which no longer had anything
+under them, and left open::
+
+    clocks      slew/func/TT: 69.375 ps (at most 60) at u_rank_state.g_rank[7].ages[5]/CLK; 10 of 9014 pins
+    electrical  slew/func/SS: 3 pins over; worst _102559_/A2 0.335 ns (at most 0.32)
+
+The step meant to put the six farthest of the 13 flops of
+``clkgate_clone_259`` (75.2 ps at SS) behind a BUFx8 at their centroid
+printed its line but left no buffer: the 34 changed cells are the others
+listed above, and in ``6_0_eco_func.odb`` and ``6_final.odb`` of eco2 all 13
+flops are still on ``clknet_clone_259``. Why ``insert_buffer`` made no change
+is not yet read. The ten slow flops are the group at x = 32 to 35 um, 36 um
+from the gate at x = 69.8 um, so a buffer or a second gate there remains the
+fix. The three slew pins were not repaired by repair_design at a 10% margin
+with the same parasitics; why is not yet read either.
+
+``make measure`` on eco2: register insertion 310.9 ps func and 335.3 ps shift
+at SS, skew outside the schedule 70.1 ps, port-register window 19.5 ps, the
+macro offsets within 3.6 ps of the schedule, 70,765 standard cells, hold
+buffers 1.03% of cell area, SLVT 16.83%, utilization 61.38%, scan shift and
+the netlist reset check pass.

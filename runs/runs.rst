@@ -88,3 +88,33 @@ macros.
      - not run
      - 9,636
      - 70,791
+   * - `route-1 <route-1.rst>`_ (base)
+     - same, tree 4
+     - routed, sign-off run
+     - -58.3 (sign-off)
+     - -1,437
+     - -56.0 SS shift (sign-off)
+     - 0
+     - 0 (drc, routing pass)
+     - 9,552
+     - 69,867
+   * - `route-1 <route-1.rst>`_ (eco)
+     - same
+     - timing ECO, sign-off run
+     - -0.1 (sign-off)
+     - -0.1
+     - -6.0 FF (sign-off)
+     - 0
+     - 0 (drc, routing pass)
+     - 9,623
+     - 70,734
+   * - `route-1 <route-1.rst>`_ (eco2)
+     - same
+     - second ECO round, sign-off run
+     - +3.5 (sign-off)
+     - 0
+     - +5.8 FF (sign-off)
+     - 0
+     - 0 (drc, routing pass)
+     - 9,626
+     - 70,765

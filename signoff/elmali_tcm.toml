@@ -3,10 +3,11 @@ include = "signoff/elmali_tcm.limits.toml"
 design = "design.json"
 patience = 3
 
-# The routed block is the flow's base variant, or eco after the timing ECO
-# (signoff run ... -D variant=eco).
+# The routed block of record is eco2, after the two rounds of the timing
+# ECO; the flow's base variant and the first round's eco are judged with
+# -D variant=base and -D variant=eco, for the parasitics the ECO reads.
 [vars]
-variant = "base"
+variant = "eco2"
 
 [files]
 synth = "build/elmali_tcm/results/asap7/elmali_tcm/base/1_2_yosys.v"

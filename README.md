@@ -9,18 +9,23 @@ valid/ready stream. It is one flat ASAP7 block with ten fakeregfile macros
 (eight for the two-write, two-read bank table and two for the record FIFOs),
 built for 900 MHz at the SS corner. The analyzer places four copies.
 
-![Layout after global route, tree 4](runs/layout.png)
+![Routed layout, eco2 variant of route 1](runs/layout.png)
 
-**Status: not signed off.** The RTL is frozen at commit d816e3f (see below).
-The RTL, testbench, models and the flow through placement pass CI (`make ci`
-in a fresh clone of b6e1241 with an empty environment, 17 minutes at 4
-threads). Clock tree 4 meets its insertion, skew and port-register targets at
-the tree's own parasitic estimates. Detailed routing of tree 4 is converging
-slowly (40 violations after twelve passes, about four hours) and had not
-finished when these figures were written, so no routed database, GDS or full
-`signoff` run exists, and no sign-off item beyond the function checks and the
-early checks has been judged. Figures below name the run or commit that gave
-them.
+**Status: not signed off.** The last full `signoff run` (variant `eco2`, the
+second round of the timing ECO, `runs/route-1.rst`) passes 26 checks, among
+them setup and hold in both modes at SS, TT and FF, DRC, LVS, routing, IR
+drop, power, gate-level simulation, equivalence and the function checks. Two
+checks stay open: clock-pin slew of 69.4 ps at TT (limit 60) on ten flops of
+one clock gate, and 3 pins over Liberty's 320 ps slew limit at SS (worst
+335 ps). Every own target is met on the same database. `signoff/pending`
+lists each miss with its cause.
+
+Figures below name the run or commit that gave them. The RTL is frozen at
+commit d816e3f (see below). The back end of record is route 1
+(`runs/route-1.rst`): the frozen RTL through clock tree 4, global and detailed
+routing (clean in 43 minutes at 12 threads once the clock leaf nets went on
+default routing rules), finish, and a timing ECO on the routed database
+(`make eco`), judged by `signoff run` on the ECO's variant.
 
 ## RTL freeze
 
@@ -34,32 +39,38 @@ is recorded in `runs/` with its cause. The outline is fixed with it: core
 
 ## Targets
 
+Sign-off items are judged by `signoff run` (SS, TT and FF, modes `func` and
+`shift`); the rest by the own scripts named. Figures are from the sign-off run of the `eco2` variant (route 1, flow files of the commit that brought this README, `runs/signoff.csv`) and `make measure` on its database.
+
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 2 commands per cycle | 2.0 | bench run `workload` (`make signoff-function` at 12ad111) |
-| Trigger latency, fixed | at most 8 cycles, spread 0 | 6 cycles, spread 0 | every bench run that measures it |
-| Function: bench, coverage, mutants | pass | pass; mutants 29 of 30 and 19 of 20 (two survivors shown equivalent in `doc/verification.rst`) | `signoff --only lock,design,bench,coverage,mutants` on 67f24de |
-| Setup at SS, func | slack at least 0 | +5.3 ps after repair at global route, -19.8 ps after the hold buffers of `flow/route_post.tcl` (flow estimates) | `runs/tree-4.rst` |
-| Hold at SS and FF | slack at least 0 | +25.1 ps SS, +1.1 ps FF at global route (flow estimate, scan_en free) | `runs/tree-4.rst` |
-| Insertion delay | at most 350 ps | 340.9 ps at SS (tree 4, placement parasitics); not yet on the routed tree | `scripts/clock_report.tcl`, `runs/tree-4.rst` |
-| Skew outside the schedule | at most 80 ps | 72.7 ps at SS (tree 4, placement parasitics) | same |
-| Scheduled offsets | at most 150 ps each, with a reason; routed tree within 15 ps | macros 18 to 108 ps early (`signoff/skew_schedule.csv`, from tree 4); not yet compared with a routed tree | `make skew-schedule` |
-| Capture and trigger port registers | within 25 ps | 15.3 ps (tree 4) | `scripts/clock_report.tcl` |
-| Hold buffers | under 8% of cell area | 0.90% | `scripts/cell_report.tcl` on the tree 4 global route |
-| SLVT | at most 28% of instances | 16.7% | same |
-| Starting utilization | 54% | 54.01% | `scripts/check_floorplan.tcl`, tree 4 placement |
-| Outline | 1.5 times as tall as wide | 116.694 x 174.960 um (1.4993) | same |
-| Routing layers | M1 to M7 | M2 to M7 | `runs/tree-4.rst` |
-| Static IR drop | at most 3% per rail (block grid designed for 1.5%) | 0.8% (OpenROAD estimate, no tree) | placement run before `placement-1` |
-| Instances | about 48,000 (ceiling 96,000) | 65,458 synthesized, 70,791 at global route | `runs/tree-4.rst` |
-| Four-state reset | no control output unknown after reset | passes on the RTL and on the tree 4 netlist | `make xreset`, `make xreset-netlist` |
-| Scan shift | every chain loads and unloads | 8 chains pass on the tree 4 netlist | `scripts/scan_shift.sh` |
+| Throughput | 2 commands per cycle | 2 | sign-off bench, route 1 |
+| Trigger latency, fixed | at most 8 cycles, spread 0 | 6 cycles, spread 0 | same |
+| Function: bench, coverage, mutants, gate-level simulation | pass | pass; mutants 29 of 30 and 19 of 20 (two survivors shown equivalent in `doc/verification.rst`) | same |
+| Setup at SS | slack at least 0 | +3.5 ps func, +2.5 ns shift; the routed base variant missed by 58.3 ps before the ECO | same |
+| Hold at SS, TT and FF | slack at least 0 | +26.5 ps SS, +16.7 ps TT, +5.8 ps FF (both modes) | same |
+| Clock-pin slew at TT | at most 60 ps | 69.4 ps on ten flops of `clkgate_clone_259`; every other clock pin within 60 (open) | same |
+| Slew, capacitance, fanout | Liberty's limits | 3 pins over 320 ps at SS (worst 335 ps, open); TT and FF pass; capacitance and fanout pass | same |
+| DRC, LVS, routing, antennas | clean | DRC, LVS and routing clean; the kit has no antenna rules | same |
+| Static IR drop | at most 3% per rail (block grid designed for 1.5%) | 2.35% VDD, 2.47% VSS, at the table macros, with feed points at the assumed M8 crossings: under the limit, over the grid's 1.5% design figure | same |
+| Power | reported | 83.8 mW on the workload at TT | same |
+| Insertion delay | at most 350 ps | 310.9 ps func, 335.3 ps shift (SS) | `scripts/clock_report.tcl` (`make measure`) on the routed database |
+| Skew outside the schedule | at most 80 ps | 70.1 ps (SS, both modes) | same |
+| Scheduled offsets | at most 150 ps each, with a reason; routed tree within 15 ps | macros 18 to 109 ps early (`signoff/skew_schedule.csv`, from tree 4); the routed tree is within 3.6 ps of every row | same |
+| Capture and trigger port registers | within 25 ps | 19.5 ps (SS) | same |
+| Hold buffers | under 8% of cell area | 1.03% (1,356 cells after the ECO hold repair) | `scripts/cell_report.tcl` on the routed database |
+| SLVT | at most 28% of instances | 16.83% | same |
+| Starting utilization | 54% | 54.01% at the floorplan; 61.38% routed | `scripts/check_floorplan.tcl`, `scripts/cell_report.tcl` |
+| Outline | 1.5 times as tall as wide | 116.694 x 174.960 um (1.4993), die 20,416.8 um2 | same |
+| Routing layers | M1 to M7 | M2 to M7 | `flow/config.mk` |
+| Instances | about 48,000 (ceiling 96,000) | 65,448 synthesized, 70,765 standard cells routed | sign-off `size`, `scripts/cell_report.tcl` |
+| Four-state reset | no control output unknown after reset | passes on the RTL and on the routed netlist | `make xreset`, `make xreset-netlist` |
+| Scan shift | every chain loads and unloads | 8 chains pass on the routed netlist | `scripts/scan_shift.sh` |
 
 Open items stand in `signoff/pending`. STAMP_WIDTH is 12, the narrowest the
 rule intervals allow, because the block exceeds its planned instance count
-even there (`runs/synthesis-size.rst`). The layout picture is of tree 4 after
-global route (placed cells, macros and power grid, no signal wires), drawn by
-`scripts/layout_picture.py`.
+even there (`runs/synthesis-size.rst`). The layout picture is the routed
+block, drawn by `scripts/layout_picture.py` from its DEF.
 
 ## Layout of the repository
 
@@ -95,9 +106,9 @@ project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
 | `make xreset` | The four-state reset simulation of the RTL |
 | `make measure` | Own checks on the routed database: clock report in both modes, cell shares and outline, scan shift, four-state reset of the netlist |
 | `make skew-schedule` | Writes the macro offsets of `signoff/skew_schedule.csv` from the built tree |
-| `make eco` | Timing ECO on the routed database, as the flow variant `eco` (written, not yet run) |
-| `make views` | Hand-off views: Liberty for each corner in a session of its own, abstract LEF, netlist, SPEF, SDC and GDS (written, not yet run) |
-| `make signoff` | Every stage from a clean checkout, the full sign-off run and the own checks |
+| `make eco` | Timing ECO on a routed database with the sign-off parasitics: the base variant to `eco`, or with `ECO_FROM=eco ECO_VARIANT=eco2 ECO_SPEF_DIR=build/signoff/eco/parasitics` a second round |
+| `make views` | Hand-off views of the ECO variant: Liberty for each corner in a session of its own, abstract LEF, netlist, SPEF, SDC and GDS |
+| `make signoff` | Every stage from a clean checkout, the sign-off run on the routed base variant (for its parasitics), the timing ECO, the sign-off run on its variant and the own checks |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from
 committed files by `make signoff`.
