@@ -216,3 +216,12 @@ at SS, skew outside the schedule 70.1 ps, port-register window 19.5 ps, the
 macro offsets within 3.6 ps of the schedule, 70,765 standard cells, hold
 buffers 1.03% of cell area, SLVT 16.83%, utilization 61.38%, scan shift and
 the netlist reset check pass.
+
+With the pending list brought up to date (the slack rows removed), the run of
+record (``signoff run signoff/elmali_tcm.toml -D variant=eco2 --out
+build/signoff/eco2-final -j 13 --record``) ended::
+
+    SIGNOFF OPEN elmali_tcm (not signed off): 26 passed; open: clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote ``runs/signoff.csv``.

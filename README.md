@@ -11,8 +11,9 @@ built for 900 MHz at the SS corner. The analyzer places four copies.
 
 ![Routed layout, eco2 variant of route 1](runs/layout.png)
 
-**Status: not signed off.** The last full `signoff run` (variant `eco2`, the
-second round of the timing ECO, `runs/route-1.rst`) passes 26 checks, among
+**Status: not signed off (SIGNOFF OPEN).** The last full `signoff run`
+(variant `eco2`, the second round of the timing ECO, `runs/route-1.rst`)
+passes 26 checks, among
 them setup and hold in both modes at SS, TT and FF, DRC, LVS, routing, IR
 drop, power, gate-level simulation, equivalence and the function checks. Two
 checks stay open: clock-pin slew of 69.4 ps at TT (limit 60) on ten flops of
