@@ -108,7 +108,7 @@ project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
 | `make measure` | Own checks on the routed database: clock report in both modes, cell shares and outline, scan shift, four-state reset of the netlist |
 | `make skew-schedule` | Writes the macro offsets of `signoff/skew_schedule.csv` from the built tree |
 | `make eco` | Timing ECO on a routed database with the sign-off parasitics: the base variant to `eco`, or with `ECO_FROM=eco ECO_VARIANT=eco2 ECO_SPEF_DIR=build/signoff/eco/parasitics` a second round |
-| `make views` | Hand-off views of the ECO variant: Liberty for each corner in a session of its own, abstract LEF, netlist, SPEF, SDC and GDS |
+| `make views` | Hand-off views of eco2 in `build/elmali_tcm/views`: Liberty for each corner in a session of its own (run on route 1: clock-to-output of `trig_flag` 266 ps fast, 445 ps slow), abstract LEF, netlist, SPEF, SDC and GDS |
 | `make signoff` | Every stage from a clean checkout, the sign-off run on the routed base variant (for its parasitics), the timing ECO, the sign-off run on its variant and the own checks |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from
