@@ -19,7 +19,9 @@ drop, power, gate-level simulation, equivalence and the function checks. Two
 checks stay open: clock-pin slew of 69.4 ps at TT (limit 60) on ten flops of
 one clock gate, and 3 pins over Liberty's 320 ps slew limit at SS (worst
 335 ps). Every own target is met on the same database. `signoff/pending`
-lists each miss with its cause.
+lists each miss with its cause. CI (`.ci/run`, which calls `make ci`) passed
+in a fresh clone of 574e344 with an empty environment, in about 14 minutes at
+8 threads.
 
 Figures below name the run or commit that gave them. The RTL is frozen at
 commit d816e3f (see below). The back end of record is route 1
