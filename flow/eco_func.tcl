@@ -112,11 +112,13 @@ puts "eco_func: $upsized clock gates upsized"
 
 # Leaves still slow at the strongest gate
 # A gate clone whose flops lie far apart (clkgate_clone_259: 13 flops over
-# 54 x 24 um) kept 69 ps at TT on ICGx8DC. The farther half of its flops,
-# by distance from the gate, move behind a BUFx8 at their centroid; the
-# repair below then takes care of hold at those flops, now clocked later.
-# In the second round (runs/route-1.rst) this printed its line for
-# clkgate_clone_259 but left no buffer in the database; the cause is open.
+# 54 x 24 um, ten of them 36 um from the gate) kept 69 ps at TT on ICGx8DC.
+# The flops farther from the gate than half the farthest one's distance
+# move behind a BUFx8 at their centroid; the repair below then takes care
+# of hold at those flops, now clocked later. The load pins are looked up
+# one by one: a Tcl list of escaped names given to get_pins at once found
+# none (STA-0363), and insert_buffer then made no cell (RSZ-3015), which
+# is what the second round did (runs/route-1.rst).
 set leaf_buffers 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $strong_gate} continue
@@ -125,28 +127,39 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] gx gy
     set worst 0.0
     set sinks {}
+    set reach 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set pin [get_pins -quiet [$iterm getName]]
         if {$pin eq ""} continue
         set worst [expr {max($worst, [get_property $pin slew_max])}]
         lassign [[$iterm getInst] getLocation] x y
-        lappend sinks [list [expr {abs($x - $gx) + abs($y - $gy)}] $x $y [$iterm getName]]
+        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+        set reach [expr {max($reach, $distance)}]
+        lappend sinks [list $distance $x $y $pin]
     }
     if {$worst <= 65.0 || [llength $sinks] < 4} continue
-    set far [lrange [lsort -real -decreasing -index 0 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
+    set far {}
     set sx 0
     set sy 0
-    foreach sink $far {
-        incr sx [lindex $sink 1]
-        incr sy [lindex $sink 2]
+    foreach sink $sinks {
+        lassign $sink distance x y pin
+        if {$distance <= $reach / 2} continue
+        lappend far $pin
+        incr sx $x
+        incr sy $y
     }
+    if {[llength $far] < 2} continue
     set location [list [ord::dbu_to_microns [expr {$sx / [llength $far]}]] \
         [ord::dbu_to_microns [expr {$sy / [llength $far]}]]]
     set name [$inst getName]
+    set cells_before [llength [$block getInsts]]
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -net [get_nets [$net getName]] \
-        -load_pins [get_pins [lmap sink $far {lindex $sink 3}]] -location $location \
+        -load_pins $far -location $location \
         -buffer_name ${name}_leaf -net_name [$net getName]_leaf
+    if {[llength [$block getInsts]] != $cells_before + 1} {
+        error "eco_func: no leaf buffer made for $name"
+    }
     puts [format "eco_func: %s, leaf slew %.1f ps at SS: %d of %d flops behind a buffer at %s" \
         $name $worst [llength $far] [llength $sinks] $location]
     incr leaf_buffers
@@ -162,6 +175,95 @@ puts "eco_func: $leaf_buffers leaf buffers"
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_mode]
+
+# Slew left after repair_design
+# repair_design judges a routed net by wire load models here (EST-0027: it
+# reads no SPEF), so it misses pins whose slew comes from the wire: in the
+# second round, 3 pins stayed over at sign-off, each behind a 26 um wire
+# from an x1 or x2 RVT gate. Each such pin's driver takes its SLVT twin
+# (same footprint, no new placement), or if it is SLVT already, the next
+# drive strength up, until no pin is over 300 ps at SS with the sign-off
+# parasitics (20 ps under Liberty's limit, for the rerouted wires).
+set_max_transition 300 [current_design]
+proc slew_violators {} {
+    with_output_to_variable text { report_check_types -max_slew -violators -corner slow }
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+# Base name, drive strength and threshold suffix of an ASAP7 master
+# (AO21x1_ASAP7_75t_R: AO21 1.0 _ASAP7_75t_R; xp5 0.5, x1p5 1.5)
+proc drive_of {name} {
+    if {![regexp {^(.*)x(p?\d+(?:p\d+)?)(_ASAP7_75t_\w+)$} $name -> base drive suffix]} {
+        return {}
+    }
+    return [list $base [expr {double([string map {p .} [regsub {^p} $drive 0p]])}] $suffix]
+}
+proc stronger_master {name} {
+    set db [ord::get_db]
+    if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} {
+        set master [$db findMaster ${stem}SL]
+        if {$master ne "NULL"} {
+            return $master
+        }
+    }
+    lassign [drive_of $name] base drive suffix
+    if {$base eq ""} {
+        return NULL
+    }
+    set best NULL
+    set best_drive 1e9
+    foreach lib [$db getLibs] {
+        foreach master [$lib getMasters] {
+            set other [$master getName]
+            lassign [drive_of $other] other_base other_drive other_suffix
+            if {$other_base ne $base || $other_suffix ne $suffix} continue
+            if {$other_drive <= $drive || $other_drive >= $best_drive} continue
+            set unusable 0
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $other]} {
+                    set unusable 1
+                }
+            }
+            if {$unusable} continue
+            set best $master
+            set best_drive $other_drive
+        }
+    }
+    return $best
+}
+for {set round 1} {$round <= 4} {incr round} {
+    set pins [slew_violators]
+    puts "eco_func: slew round $round, [llength $pins] pins over 300 ps at SS"
+    if {$pins eq {}} break
+    set swapped 0
+    set seen {}
+    foreach name $pins {
+        set pin [get_pins [string map {[ {\[} ] {\]}} $name]]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            puts "eco_func: $name has no single driver"
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        set old [[$inst getMaster] getName]
+        set master [stronger_master $old]
+        if {$master eq "NULL"} {
+            puts "eco_func: $name, driver [$inst getName] $old has no stronger twin"
+            continue
+        }
+        $inst swapMaster $master
+        puts "eco_func: $name, driver [$inst getName] $old to [$master getName]"
+        incr swapped
+    }
+    if {$swapped == 0} break
+}
 
 # Setup and hold
 repair_timing -setup -setup_margin 5 -skip_last_gasp -verbose
