@@ -58,11 +58,11 @@ finish:
 	$(ORFS) finish
 include mk/measure.mk
 
-# Hand-off views of the variant of record (eco3): timing model per
+# Hand-off views of the variant of record (eco2): timing model per
 # corner, each in a session of its own, then the abstract LEF, netlist, SPEF,
 # constraints and GDS.
 VIEWS_DIR ?= $(WORK)/views
-VIEWS_VARIANT ?= eco3
+VIEWS_VARIANT ?= eco2
 .PHONY: views
 views:
 	@test -f $(WORK)/results/asap7/elmali_tcm/$(VIEWS_VARIANT)/6_final.odb || { echo "views: no routed database, run make eco"; false; }
@@ -76,7 +76,7 @@ views:
 # then hold in shift mode and one routing step (flow/eco.tcl), both with the
 # parasitics of the sign-off run on the variant repaired, then the final
 # report and GDS of the new variant. The first round takes the base variant
-# to eco; a second one takes eco to eco2, and a third eco2 to eco3.
+# to eco; a second one takes eco to eco2.
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
 ECO_SPEF_DIR ?= build/signoff/elmali_tcm/parasitics

@@ -225,3 +225,11 @@ build/signoff/eco2-final -j 13 --record``) ended::
     not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 and wrote ``runs/signoff.csv``.
+
+Later: make signoff 1
+---------------------
+
+``runs/make-signoff-1.rst`` rebuilt this route from a clean checkout,
+identical up to detailed routing, with the ECO step of 69fdbcf (leaf buffer
+made, slew step). Its eco2 passes every sign-off check and is the variant of
+record since.

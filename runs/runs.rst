@@ -118,3 +118,43 @@ macros.
      - 0 (drc, routing pass)
      - 9,626
      - 70,765
+   * - `make-signoff-1 <make-signoff-1.rst>`_ (base)
+     - d816e3f
+     - make signoff from a clean checkout, routed, sign-off run
+     - -58.3 (sign-off)
+     - -1,437
+     - -56.0 SS shift (sign-off)
+     - 0
+     - 0 (drc, routing pass)
+     - 9,552
+     - 69,867
+   * - `make-signoff-1 <make-signoff-1.rst>`_ (eco)
+     - same
+     - ECO round 1, sign-off run
+     - -0.8 (sign-off)
+     - -0.8
+     - -5.4 FF (sign-off)
+     - 0
+     - 0 (drc, routing pass)
+     - 9,623
+     - 70,736
+   * - `make-signoff-1 <make-signoff-1.rst>`_ (eco2)
+     - same
+     - ECO round 2, run of record, SIGNOFF PASS
+     - +2.0 (sign-off)
+     - 0
+     - +7.1 FF (sign-off)
+     - 0
+     - 0 (drc, routing pass)
+     - 9,627
+     - 70,773
+   * - `make-signoff-1 <make-signoff-1.rst>`_ (eco3)
+     - same
+     - ECO round 3, sign-off run (dropped)
+     - -0.3 (sign-off)
+     - -0.3
+     - +7.1 FF (sign-off)
+     - 0
+     - 0 (drc, routing pass)
+     - 9,627
+     - 70,777

@@ -7,7 +7,7 @@ patience = 3
 # ECO; the flow's base variant and the first round's eco are judged with
 # -D variant=base and -D variant=eco, for the parasitics the ECO reads.
 [vars]
-variant = "eco3"
+variant = "eco2"
 
 [files]
 synth = "build/elmali_tcm/results/asap7/elmali_tcm/base/1_2_yosys.v"

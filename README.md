@@ -9,26 +9,33 @@ valid/ready stream. It is one flat ASAP7 block with ten fakeregfile macros
 (eight for the two-write, two-read bank table and two for the record FIFOs),
 built for 900 MHz at the SS corner. The analyzer places four copies.
 
-![Routed layout, eco2 variant of route 1](runs/layout.png)
+![Routed layout, eco2 variant of make signoff 1](runs/layout.png)
 
-**Status: not signed off (SIGNOFF OPEN).** The last full `signoff run`
-(variant `eco2`, the second round of the timing ECO, `runs/route-1.rst`)
-passes 26 checks, among
-them setup and hold in both modes at SS, TT and FF, DRC, LVS, routing, IR
-drop, power, gate-level simulation, equivalence and the function checks. Two
-checks stay open: clock-pin slew of 69.4 ps at TT (limit 60) on ten flops of
-one clock gate, and 3 pins over Liberty's 320 ps slew limit at SS (worst
-335 ps). Every own target is met on the same database. `signoff/pending`
-lists each miss with its cause. CI (`.ci/run`, which calls `make ci`) passed
-in a fresh clone of 574e344 with an empty environment, in about 14 minutes at
-8 threads.
+**Status: signed off by `signoff` (SIGNOFF PASS); three own targets open.** `make signoff` ran from a clean
+checkout to GDS (`runs/make-signoff-1.rst`): synthesis, placement, tree and
+routing reproduced route 1 exactly, and two rounds of the timing ECO on the
+routed database took it to the `eco2` variant, on which every sign-off check
+passes: setup and hold in both modes at SS, TT and FF, clock-pin slew (49.0
+ps at TT), pin slew, DRC, LVS, routing, IR drop, power, gate-level simulation,
+equivalence and the function checks. The run of record on it
+(`signoff run signoff/elmali_tcm.toml -D variant=eco2 --record`) ended
+SIGNOFF PASS, 28 checks passed. Three own targets stay open, listed in
+`signoff/pending` with their causes: skew outside the schedule 88.2 ps
+(limit 80) and shift-mode insertion 352.9 ps (limit 350), both from the leaf
+buffer that the first ECO round put before the 16 flops of `g_counter[24]`
+for clock-pin slew; and the grid's 1.5% IR design figure (2.47%, under the
+3% limit), against macro power five times the requirements' estimate. A
+third ECO round was tried and left setup 0.3 ps short, so the chain stops
+after two. CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of
+574e344 with an empty environment, in about 14 minutes at 8 threads.
 
 Figures below name the run or commit that gave them. The RTL is frozen at
-commit d816e3f (see below). The back end of record is route 1
-(`runs/route-1.rst`): the frozen RTL through clock tree 4, global and detailed
-routing (clean in 43 minutes at 12 threads once the clock leaf nets went on
-default routing rules), finish, and a timing ECO on the routed database
-(`make eco`), judged by `signoff run` on the ECO's variant.
+commit d816e3f (see below). The back end of record is make signoff 1
+(`runs/make-signoff-1.rst`, commits 05e4d11 and 69fdbcf, 12 threads): the
+frozen RTL through the flow of route 1 (`runs/route-1.rst`; clock leaf nets on
+default routing rules, detailed routing clean in 40 minutes), finish, and two
+rounds of the timing ECO (`make eco`), judged by `signoff run` on each
+round's variant.
 
 ## RTL freeze
 
@@ -43,30 +50,35 @@ is recorded in `runs/` with its cause. The outline is fixed with it: core
 ## Targets
 
 Sign-off items are judged by `signoff run` (SS, TT and FF, modes `func` and
-`shift`); the rest by the own scripts named. Figures are from the sign-off run of the `eco2` variant (route 1, flow files of the commit that brought this README, `runs/signoff.csv`) and `make measure` on its database.
+`shift`); the rest by the own scripts named. Figures are from the run of
+record on the `eco2` variant of make signoff 1 (`signoff run
+signoff/elmali_tcm.toml -D variant=eco2 --out build/signoff/eco2-final -j 10
+--record`, `runs/signoff.csv`, flow files of commit 69fdbcf) and `make
+measure` on the same database.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 2 commands per cycle | 2 | sign-off bench, route 1 |
+| Throughput | 2 commands per cycle | 2 | sign-off bench, make signoff 1 |
 | Trigger latency, fixed | at most 8 cycles, spread 0 | 6 cycles, spread 0 | same |
 | Function: bench, coverage, mutants, gate-level simulation | pass | pass; mutants 29 of 30 and 19 of 20 (two survivors shown equivalent in `doc/verification.rst`) | same |
-| Setup at SS | slack at least 0 | +3.5 ps func, +2.5 ns shift; the routed base variant missed by 58.3 ps before the ECO | same |
-| Hold at SS, TT and FF | slack at least 0 | +26.5 ps SS, +16.7 ps TT, +5.8 ps FF (both modes) | same |
-| Clock-pin slew at TT | at most 60 ps | 69.4 ps on ten flops of `clkgate_clone_259`; every other clock pin within 60 (open) | same |
-| Slew, capacitance, fanout | Liberty's limits | 3 pins over 320 ps at SS (worst 335 ps, open); TT and FF pass; capacitance and fanout pass | same |
-| DRC, LVS, routing, antennas | clean | DRC, LVS and routing clean; the kit has no antenna rules | same |
-| Static IR drop | at most 3% per rail (block grid designed for 1.5%) | 2.35% VDD, 2.47% VSS, at the table macros, with feed points at the assumed M8 crossings: under the limit, over the grid's 1.5% design figure | same |
-| Power | reported | 83.8 mW on the workload at TT | same |
-| Insertion delay | at most 350 ps | 310.9 ps func, 335.3 ps shift (SS) | `scripts/clock_report.tcl` (`make measure`) on the routed database |
-| Skew outside the schedule | at most 80 ps | 70.1 ps (SS, both modes) | same |
+| Setup at SS | slack at least 0 | +2.0 ps func, +2.51 ns shift; the routed base variant missed by 58.3 ps before the ECO | same |
+| Hold at SS, TT and FF | slack at least 0 | +27.9 ps SS (func), +16.7 ps TT, +7.1 ps FF (both modes) | same |
+| Clock-pin slew at TT | at most 60 ps | 49.0 ps | same |
+| Slew, capacitance, fanout | Liberty's limits | worst slew 293.7 ps at SS (limit 320), worst load 15.2 fF (limit 23.0) | same |
+| Port-register skew | sign-off's per-clock limits | core_clk 28.8 ps at SS (limit 55.6) | same |
+| DRC, LVS, routing, antennas | clean | DRC 0 markers (258 rules), LVS 0 opens of 71,043 nets and 0 shorts, routing 0 violations; the kit has no antenna rules | same |
+| Static IR drop | at most 3% per rail (block grid designed for 1.5%) | 2.35% VDD, 2.47% VSS, at the table macros, whose power in the run is about five times the requirements' estimate; standard cells within 1.35% (open against the 1.5% design figure) | same |
+| Power | reported | 83.8 mW on the workload at TT, 63.0 mW of it in the ten macros | same |
+| Insertion delay | at most 350 ps | 328.4 ps func; 352.9 ps shift (open) (SS) | `scripts/clock_report.tcl` (`make measure`) on the routed database |
+| Skew outside the schedule | at most 80 ps | 88.2 ps (SS, both modes; open) | same |
 | Scheduled offsets | at most 150 ps each, with a reason; routed tree within 15 ps | macros 18 to 109 ps early (`signoff/skew_schedule.csv`, from tree 4); the routed tree is within 3.6 ps of every row | same |
-| Capture and trigger port registers | within 25 ps | 19.5 ps (SS) | same |
-| Hold buffers | under 8% of cell area | 1.03% (1,356 cells after the ECO hold repair) | `scripts/cell_report.tcl` on the routed database |
-| SLVT | at most 28% of instances | 16.83% | same |
+| Capture and trigger port registers | within 25 ps | 19.8 ps (SS) | same |
+| Hold buffers | under 8% of cell area | 1.03% (1,363 cells) | `scripts/cell_report.tcl` on the routed database |
+| SLVT | at most 28% of instances | 16.86% | same |
 | Starting utilization | 54% | 54.01% at the floorplan; 61.38% routed | `scripts/check_floorplan.tcl`, `scripts/cell_report.tcl` |
 | Outline | 1.5 times as tall as wide | 116.694 x 174.960 um (1.4993), die 20,416.8 um2 | same |
 | Routing layers | M1 to M7 | M2 to M7 | `flow/config.mk` |
-| Instances | about 48,000 (ceiling 96,000) | 65,448 synthesized, 70,765 standard cells routed | sign-off `size`, `scripts/cell_report.tcl` |
+| Instances | about 48,000 (ceiling 96,000) | 65,448 synthesized, 70,773 standard cells routed | sign-off `size`, `scripts/cell_report.tcl` |
 | Four-state reset | no control output unknown after reset | passes on the RTL and on the routed netlist | `make xreset`, `make xreset-netlist` |
 | Scan shift | every chain loads and unloads | 8 chains pass on the routed netlist | `scripts/scan_shift.sh` |
 
@@ -109,9 +121,9 @@ project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
 | `make xreset` | The four-state reset simulation of the RTL |
 | `make measure` | Own checks on the routed database: clock report in both modes, cell shares and outline, scan shift, four-state reset of the netlist |
 | `make skew-schedule` | Writes the macro offsets of `signoff/skew_schedule.csv` from the built tree |
-| `make eco` | Timing ECO on a routed database with the sign-off parasitics: the base variant to `eco`, or with `ECO_FROM=eco ECO_VARIANT=eco2 ECO_SPEF_DIR=build/signoff/eco/parasitics` a second round |
-| `make views` | Hand-off views of eco2 in `build/elmali_tcm/views`: Liberty for each corner in a session of its own (run on route 1: clock-to-output of `trig_flag` 266 ps fast, 445 ps slow), abstract LEF, netlist, SPEF, SDC and GDS |
-| `make signoff` | Every stage from a clean checkout, the sign-off run on the routed base variant (for its parasitics), the timing ECO, the sign-off run on its variant and the own checks |
+| `make eco` | Timing ECO on a routed database with the sign-off parasitics: the base variant to `eco`, or with `ECO_FROM=eco ECO_VARIANT=eco2 ECO_SPEF_DIR=build/signoff/eco/parasitics` the second round |
+| `make views` | Hand-off views of eco2 in `build/elmali_tcm/views`: Liberty for each corner in a session of its own, abstract LEF, netlist, SPEF, SDC and GDS |
+| `make signoff` | Every stage from a clean checkout, the sign-off run on the routed base variant (for its parasitics), two rounds of the timing ECO each followed by a sign-off run, and the own checks on eco2 (about 3 hours at `NUM_CORES=12`; a detailed route needs about 26 GB, so run nothing else that routes beside it) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from
 committed files by `make signoff`.
