@@ -113,58 +113,108 @@ puts "eco_func: $upsized clock gates upsized"
 # Leaves still slow at the strongest gate
 # A gate clone whose flops lie far apart (clkgate_clone_259: 13 flops over
 # 54 x 24 um, ten of them 36 um from the gate) kept 69 ps at TT on ICGx8DC.
-# The flops farther from the gate than half the farthest one's distance
-# move behind a BUFx8 at their centroid; the repair below then takes care
-# of hold at those flops, now clocked later. The load pins are looked up
-# one by one: a Tcl list of escaped names given to get_pins at once found
-# none (STA-0363), and insert_buffer then made no cell (RSZ-3015), which
-# is what the second round did (runs/route-1.rst).
-set leaf_buffers 0
+# Such a gate is split: a copy of it, on the same clock, enable and test
+# enable, drives the farther half of its flops (by distance from the gate)
+# from their centroid, so that no stage is added. A leaf buffer, which
+# earlier rounds put before the farther flops, added one: in make signoff 1
+# the buffer before the 16 flops of g_counter[24] added about 17 ps of
+# insertion, and skew outside the schedule rose to 88.2 ps
+# (runs/make-signoff-1.rst). Such a buffer is taken out, its flops go back
+# on the gate, and the gate is split. Pins are looked up one by one: a Tcl
+# list of escaped names given to get_pins at once found none (STA-0363).
+proc split_gate {block gate loads} {
+    lassign [$gate getLocation] gx gy
+    set sinks {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list [expr {abs($x - $gx) + abs($y - $gy)}] $x $y $iterm]
+    }
+    set sinks [lsort -real -index 0 $sinks]
+    set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    set name [$gate getName]_split
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    if {$clone eq "NULL"} {
+        error "eco_func: no copy of [$gate getName] made"
+    }
+    foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set gclk [[$gate findITerm GCLK] getNet]
+    set net [odb::dbNet_create $block [$gclk getName]_split]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    set sx 0
+    set sy 0
+    foreach sink $far {
+        lassign $sink distance x y iterm
+        $iterm disconnect
+        $iterm connect $net
+        incr sx $x
+        incr sy $y
+    }
+    $clone setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $clone setPlacementStatus PLACED
+    puts [format "eco_func: %s split, %d of %d flops on %s at %.3f %.3f" [$gate getName] \
+        [llength $far] [llength $sinks] $name [ord::dbu_to_microns [expr {$sx / [llength $far]}]] \
+        [ord::dbu_to_microns [expr {$sy / [llength $far]}]]]
+}
+set leaf_buffers_removed 0
+foreach inst [$block getInsts] {
+    if {![string match *_leaf* [$inst getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set gate NULL
+    set others 0
+    foreach iterm [$in_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+            set gate [$iterm getInst]
+        } else {
+            incr others
+        }
+    }
+    if {$gate eq "NULL"} continue
+    set loads [lmap iterm [$out_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        set iterm
+    }]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    puts "eco_func: leaf buffer $name removed, [llength $loads] flops back on [$gate getName]"
+    incr leaf_buffers_removed
+    split_gate $block $gate [lmap iterm [$in_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]
+}
+puts "eco_func: $leaf_buffers_removed leaf buffers removed"
+set split 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $strong_gate} continue
+    if {[string match *_split [$inst getName]] || [$block findInst [$inst getName]_split] ne "NULL"} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} continue
-    lassign [$inst getLocation] gx gy
     set worst 0.0
-    set sinks {}
-    set reach 0
+    set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set pin [get_pins -quiet [$iterm getName]]
         if {$pin eq ""} continue
         set worst [expr {max($worst, [get_property $pin slew_max])}]
-        lassign [[$iterm getInst] getLocation] x y
-        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
-        set reach [expr {max($reach, $distance)}]
-        lappend sinks [list $distance $x $y $pin]
+        lappend loads $iterm
     }
-    if {$worst <= 65.0 || [llength $sinks] < 4} continue
-    set far {}
-    set sx 0
-    set sy 0
-    foreach sink $sinks {
-        lassign $sink distance x y pin
-        if {$distance <= $reach / 2} continue
-        lappend far $pin
-        incr sx $x
-        incr sy $y
-    }
-    if {[llength $far] < 2} continue
-    set location [list [ord::dbu_to_microns [expr {$sx / [llength $far]}]] \
-        [ord::dbu_to_microns [expr {$sy / [llength $far]}]]]
-    set name [$inst getName]
-    set cells_before [llength [$block getInsts]]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -net [get_nets [$net getName]] \
-        -load_pins $far -location $location \
-        -buffer_name ${name}_leaf -net_name [$net getName]_leaf
-    if {[llength [$block getInsts]] != $cells_before + 1} {
-        error "eco_func: no leaf buffer made for $name"
-    }
-    puts [format "eco_func: %s, leaf slew %.1f ps at SS: %d of %d flops behind a buffer at %s" \
-        $name $worst [llength $far] [llength $sinks] $location]
-    incr leaf_buffers
+    if {$worst <= 65.0 || [llength $loads] < 4} continue
+    puts [format "eco_func: %s, leaf slew %.1f ps at SS" [$inst getName] $worst]
+    split_gate $block $inst $loads
+    incr split
 }
-puts "eco_func: $leaf_buffers leaf buffers"
+puts "eco_func: $split clock gates split"
 
 # Slew and capacitance
 # Liberty's 320 ps slew limit was broken at 537 pins with the sign-off

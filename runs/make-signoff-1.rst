@@ -165,3 +165,40 @@ Time: the second invocation took 3 h 17 min at 12 threads from global route
 to the end of the chain, with three ECO rounds and four sign-off runs
 (detailed route 40 min at a peak of 26.6 GB, each sign-off run about 15
 min); the first took 40 min from synthesis to global route.
+
+After the run: the leaf buffer replaced by a split gate (eco3m)
+---------------------------------------------------------------
+
+The ECO step now splits a gate with a slow leaf in place of buffering it: a
+copy of the gate on the same clock, enable and test enable drives the
+farther half of its flops from their centroid, so no stage is added; a leaf
+buffer left by an earlier round is taken out first and its gate split. One
+scripted round from this run's eco2 (``make eco ECO_FROM=eco2
+ECO_VARIANT=eco3m ECO_SPEF_DIR=build/signoff/eco2-final/parasitics
+NUM_CORES=12``) removed the buffer before ``g_counter[24]`` and put 8 of its
+16 flops on ``u_counters.g_counter[24].u_clock_gate.u_cell_split``. The rest
+of the round did what round 3 did: 3 slew buffers in 4 nets, one cell to
+another threshold voltage for setup, 1 hold buffer in each mode; 7 new or
+resized instances, 19 nets rerouted, detailed routing 276 / 40 / 22 / 0.
+
+``make measure`` on eco3m: skew outside the schedule 69.9 ps in both modes,
+register insertion 310.1 ps func and 334.5 ps shift, port-register window
+18.8 ps: the two own misses of eco2 are met. Its sign-off run
+(``-D variant=eco3m --out build/signoff/eco3m-final -j 12``) failed setup at
+func SS by 0.345 ps on the same endpoint as eco3
+(``u_rank_state.s2_stamp[0]`` to ``due[70]``); the rest is listed below. The
+miss is the same to the femtosecond on eco3 and eco3m, which share the
+round's slew and setup changes but not the split, so it comes from those
+changes, made where setup already passed (+2.0 ps): the round repairs
+against a 5 ps margin and the reroute then costs more than it gained. Not
+yet tried: a round that leaves setup alone where sign-off passes it. eco2
+stays the variant of record; the ECO step of the commit that brought this
+record splits gates, which make signoff has not yet run from a clean
+checkout.
+
+eco3m sign-off run: SIGNOFF FAIL, 27 passed, failed: slack (setup -0.345 ps
+func SS, one endpoint). Hold +26.2 ps SS, +16.7 ps TT, +7.1 ps FF; setup
++186.7 ps TT, +231.6 ps FF, +2.51 ns shift SS; clock-pin slew 49.0 ps at
+TT; DRC no marker, LVS 0 opens of 71,048 nets and 0 shorts; IR 2.47%;
+83.8 mW. Its ``--record`` wrote ``runs/signoff.csv``, which was put back
+to the eco2 record.

@@ -26,7 +26,11 @@ buffer that the first ECO round put before the 16 flops of `g_counter[24]`
 for clock-pin slew; and the grid's 1.5% IR design figure (2.47%, under the
 3% limit), against macro power five times the requirements' estimate. A
 third ECO round was tried and left setup 0.3 ps short, so the chain stops
-after two. CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of
+after two. A round from eco2 that splits that gate in place of the buffer
+(eco3m) met both clock targets (skew 69.9 ps, shift insertion 334.5 ps) and
+every sign-off check but setup, 0.345 ps short on the same endpoint as the
+third round; the ECO step now splits such gates, and make signoff has not yet
+run with it. CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of
 574e344 with an empty environment, in about 14 minutes at 8 threads.
 
 Figures below name the run or commit that gave them. The RTL is frozen at
