@@ -36,12 +36,19 @@ proc um {dbu} {
 # Cell classes
 # Filler and decap cells only fill the rows and count nowhere. Tap cells count
 # towards utilization but stay out of the shares. Hold buffers are found by
-# name, because the resizer names every buffer that hold repair inserts
-# hold<N> and no other step uses that name. A cell of that name that is not a
-# buffer is reported, since an ECO may have reused the name.
+# name, one pattern for each step that inserts them: the resizer's hold repair
+# (hold<N>, in the flow's stages and in the ECO rounds), the load-pin buffers
+# of flow/route_post.tcl (hold_pin_<N>) and the delay buffers that
+# flow/cts_post.tcl puts on the register domain's shift clock to balance
+# crossing hold (clkbuf_shift_<N>). A cell of such a name that is not a buffer
+# is reported, since a later step may have reused the name.
 set filler_pattern {^(FILLER|DECAP)}
 set tap_pattern {^TAPCELL}
-set hold_pattern {(^|[./])hold[0-9]+$}
+set hold_classes {
+    repair   {(^|[./])hold[0-9]+$}
+    load_pin {(^|[./])hold_pin_[0-9]+$}
+    shift_clock {(^|[./])clkbuf_shift_[0-9]+$}
+}
 set hold_master_pattern {^(BUF|HB)}
 
 set cell_area 0.0
@@ -51,6 +58,7 @@ set hold_area 0.0
 set cells 0
 set slvt_cells 0
 set hold_cells 0
+set hold_class_cells [dict create repair 0 load_pin 0 shift_clock 0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set master_name [$master getName]
@@ -69,11 +77,13 @@ foreach inst [$block getInsts] {
     if {[string match *_SL $master_name]} {
         incr slvt_cells
     }
-    if {[regexp $hold_pattern [$inst getName]]} {
+    foreach {class pattern} $hold_classes {
+        if {![regexp $pattern [$inst getName]]} continue
         if {![regexp $hold_master_pattern $master_name]} {
             miss "[$inst getName] is named as a hold buffer but is a $master_name"
         }
         incr hold_cells
+        dict incr hold_class_cells $class
         set hold_area [expr {$hold_area + $area}]
     }
 }
@@ -86,6 +96,9 @@ if {!$cells} {
 figure standard_cells $cells
 figure standard_cell_area_um2 $cell_area
 figure hold_buffers $hold_cells
+dict for {class count} $hold_class_cells {
+    figure hold_buffers_$class $count
+}
 figure hold_buffer_area_um2 $hold_area
 set hold_share [expr {100.0 * $hold_area / $cell_area}]
 figure hold_buffer_share_pct $hold_share
