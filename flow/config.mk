@@ -36,7 +36,7 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # Floorplan
-# The die is sized from the synthesized area by PRE_FLOORPLAN_TCL.
+# The fixed outline is set by PRE_FLOORPLAN_TCL.
 export PRE_FLOORPLAN_TCL = $(TCM_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TCM_FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TCM_FLOW_DIR)/macros.tcl

@@ -1,4 +1,4 @@
-# Die size from the synthesized area (PRE_FLOORPLAN_TCL)
+# Fixed outline and the utilization that it gives (PRE_FLOORPLAN_TCL)
 source $::env(TCM_FLOW_DIR)/setup.tcl
 
 set block [ord::get_db_block]
@@ -14,26 +14,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core area at the target utilization, then a die 1.5 times as tall as wide
-# around it: (W - 2m)(1.5 W - 2m) = core area.
-set core_area [expr {($cell_area + $macro_area) / $tcm::utilization}]
+# The outline was sized at the first floorplan for 54% utilization, a die 1.5
+# times as tall as wide, and is fixed since RTL freeze. A later RTL change
+# moves the utilization instead, which scripts/check_floorplan.tcl holds
+# within 1 point of 54%.
+set die_width 116.694
+set die_height 174.960
 set margin $tcm::core_margin
-set a $tcm::aspect
-set b [expr {-2.0 * $margin * (1.0 + $a)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-# Snap the core to whole sites and rows.
-foreach lib [[ord::get_db] getLibs] {
-    set site [$lib findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL"} break
-}
-set site_width [tcm::um [$site getWidth]]
-set row_height [tcm::um [$site getHeight]]
-set core_width [expr {round(($die_width - 2 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set core_height [expr {round(($a * $die_width - 2 * $margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
