@@ -11,6 +11,7 @@
     "rtl/tcm_counters.sv",
     "rtl/tcm_decode.sv",
     "rtl/tcm_port_buffer.sv",
+    "rtl/tcm_port_gate.sv",
     "rtl/tcm_rank_state.sv",
     "rtl/tcm_record_fifo.sv",
     "rtl/tcm_reg_core.sv",

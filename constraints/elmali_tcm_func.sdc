@@ -86,8 +86,18 @@ set_max_delay -ignore_clock_latency 1111 -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # Reset ports
-# The resets are asserted asynchronously and enter two-flop synchronizers in
-# both domains, so they are bounded like a crossing.
+# Each reset port presets and clears the two stages of its reset
+# synchronizers, and enters the plain two-flop synchronizer of the register
+# port in the other domain. Both are bounded like a crossing, and the bound
+# holds the recovery and removal checks at the stages' preset and clear pins
+# too. A release that breaks them can leave the first stage metastable, and
+# the second stage then resynchronizes it, while the second stage itself takes
+# a D equal to its reset value at that edge.
+# The assertion runs on from the stages through their preset and clear arcs
+# to the internal resets and the port gates of trig_*, rec_valid and reg_ack.
+# The timer does not propagate those arcs, and the assertion has no timing
+# relation to any clock, so it needs no exception. The release leaves the
+# second stage on its clock, an ordinary core_clk or reg_clk path.
 set reset_ports [get_ports {core_rst_n reg_rst_n}]
 # Asynchronous resets: one core_clk period, the shortest of their destinations.
 set_max_delay -ignore_clock_latency 1111 -from $reset_ports

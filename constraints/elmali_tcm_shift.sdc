@@ -43,8 +43,11 @@ set_output_delay {*}$tester -max 2000 $clocked_outputs
 set_output_delay {*}$tester -min 0 $clocked_outputs
 
 # Reset ports
-# The resets are asserted asynchronously and enter two-flop synchronizers,
-# so they are bounded like a crossing, as in functional mode.
+# The reset ports still preset and clear the reset synchronizer stages, so
+# they are bounded like a crossing, as in functional mode. The recovery and
+# removal checks at the stages carry the same bound, since the second stage
+# resynchronizes a release that breaks them. scan_mode holds every internal
+# reset and port gate off, so no reset path reaches beyond the stages here.
 set reset_ports [get_ports {core_rst_n reg_rst_n}]
 # Asynchronous resets: one scan_clk period.
 set_max_delay -ignore_clock_latency 5000 -from $reset_ports

@@ -280,11 +280,17 @@ Resets
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted at any time,
 each alone or both. Each must be held for at least 4 cycles of its own clock.
-Assertion is asynchronous at the pin, and each is released two edges of its
-own clock after the pin rises. Inside the block the reset pins are bounded to
-1111 ps in func and 5 ns in shift on their way to the synchronizers, with no
-hold check, so the top needs no timing on them beyond the pulse width. While
-``scan_mode`` is high both internal resets are held off. The full behaviour,
+Assertion is asynchronous at the pin. The pin presets and clears the stages
+of its domain's reset synchronizers directly, so the domain's gated outputs go
+low as soon as the pin falls, with no clock edge needed, and its registers are
+cleared by the second clock edge while the pin is low. Each reset is released two edges
+of its own clock after the pin rises. A domain whose clock is stopped keeps
+its gated outputs low for as long as its pin is low, and clears its registers
+once the clock runs. Inside the block the reset pins are bounded to 1111 ps in
+func and 5 ns in shift on their way to the synchronizers, with no hold check,
+and the path from a reset pin to a gated output is not timed, so the top needs
+no timing on them beyond the pulse width. While ``scan_mode`` is high both
+internal resets and the port gates are held off. The full behaviour,
 including an access that meets a reset, is in the interface specification
 (Resets).
 
@@ -296,13 +302,14 @@ including an access that meets a reset, is in the interface specification
    * - ``core_rst_n``
      - Bank, rank and refresh state, counters, LOST and both FIFOs are cleared
        and INTERVAL returns to its reset values. ``trig_flag``, ``trig_class``
-       and ``rec_valid`` are low and slots are ignored until the reset ends.
+       and ``rec_valid`` are low from the fall of the pin, and slots are
+       ignored until the reset ends.
        A register access in progress stays pending with ``reg_ack`` low and
        completes after the reset.
    * - ``reg_rst_n``
-     - ``reg_ack`` goes low and no new access reaches the core. An access in
-       progress is abandoned and never acknowledged. The core domain keeps
-       checking, with its registers unchanged.
+     - ``reg_ack`` is low from the fall of the pin and no new access reaches
+       the core. An access in progress is abandoned and never acknowledged.
+       The core domain keeps checking, with its registers unchanged.
 
 Scan
 ----

@@ -93,7 +93,7 @@ All functional ports are synchronous. In functional mode ``scan_mode`` and
      - in
      - 1
      -
-     - Register domain reset, active low
+     - Register domain reset, active low, asynchronous assertion at the port
    * - North
      - ``reg_req``, ``reg_write``
      - in
@@ -150,8 +150,9 @@ All functional ports are synchronous. In functional mode ``scan_mode`` and
      - Scan chains (``scan_out`` is low until the chains are stitched)
 
 Slot 0 is the earlier command of a pair. Stamps count CK modulo 2^32 and rise
-strictly from slot 0 to slot 1 and from pair to pair. Consecutive valid
-commands must lie less than 2^31 CK apart, because every stamp comparison uses
+strictly from slot 0 to slot 1 and from pair to pair. Consecutive slots with
+``cap_valid`` high, NOPs and deselects included, must lie less than 2^31 CK
+apart, because every stamp comparison uses
 the sign of the modular difference. A slot with ``cap_valid`` low is ignored,
 and its stamp need not rise.
 
@@ -498,7 +499,7 @@ count from the write command, so they add CWL + BL/2.
      - REF, same rank
      - any command
      - see below (interval is tREFI)
-     - 12480
+     - 12500
    * - 26
      - same bank, same pair
      - slot 0 bank command
@@ -509,7 +510,8 @@ count from the write command, so they add CWL + BL/2.
 For PREA, rules 2, 4 and 5 use the rank's last ACT, last RD or RDA, and last WR
 or WRA to any bank, because PREA closes every bank. Rule 20 closes the gap of an
 auto-precharge that the DRAM holds back until tRAS has passed. ACT after PREA
-is checked by rule 1 against the rank's last PREA, besides the bank's own PRE.
+is checked by rule 1 against the rank's last PREA, besides the bank's own PRE,
+and the record's interval is measured from the later of the two.
 
 Rules 6 and 7 count from the bank's last column command, and only when it
 carried auto-precharge. A RD or WR that follows a RDA or WRA to the same bank
@@ -540,7 +542,9 @@ REF, and can fall to minus 8 (eight refreshes pulled in).
   stamp plus 17 tREFI (a debt of minus 8).
 * A command to an armed rank whose stamp is at or past the deadline violates
   rule 25. The rank is then unarmed, so the violation is reported once. The
-  record's interval field holds the stamp minus the deadline.
+  record's interval field holds the stamp minus the deadline. A deadline once
+  passed stays passed however long the rank is idle, even when the stamps have
+  run 2^31 CK or more beyond it.
 * A REF that violates rule 25 arms the rank again from its own stamp. Any other
   REF to an unarmed rank does the same.
 
@@ -604,16 +608,18 @@ Records leave in the order of their pairs, and slot 0 before slot 1 within a
 pair. Each slot has a 128-entry FIFO, and up to three more records wait in
 the drain (the port register and a two-entry prefetch buffer) once they have
 left their FIFO. A record that finds its FIFO holding 128 records is dropped
-and counted in ``LOST``, and the next record written to either FIFO carries
-the lost bit. For example, with ``rec_ready`` low from reset and records in
-slot 0 only, 131 records are kept before the first drop.
+and counted in ``LOST``, and the next record kept carries the lost bit, which
+can be slot 1's record of the same pair. For example, with ``rec_ready`` low
+from reset and records in slot 0 only, 131 records are kept before the first
+drop.
 
 The stream is valid/ready. A record is transferred on each core_clk edge with
 ``rec_valid`` and ``rec_ready`` both high. ``rec_valid`` never falls without a
 transfer, and ``rec_data`` holds while ``rec_valid`` is high and ``rec_ready``
 low. ``rec_valid`` does not wait for ``rec_ready``, so a receiver may wait for
-``rec_valid`` before it raises ``rec_ready``. The first record of a pair can
-appear on the stream 8 cycles after the pair was sampled.
+``rec_valid`` before it raises ``rec_ready``. The first record of a pair
+appears on the stream 8 cycles after the pair was sampled when no record waits
+ahead of it, and never earlier.
 
 Registers
 ---------
@@ -659,7 +665,8 @@ ignore writes. Unused bits read 0. Every register is in the core domain.
 
 A counter adds 0, 1 or 2 each cycle, for the slots whose command violated the
 rule, whether or not the record was kept. A rank command that violates one rule
-at two ranks counts once.
+at two ranks counts once. A command is counted, and a dropped record enters
+``LOST``, at the seventh core_clk edge after the edge that sampled its pair.
 
 Register port
 -------------
@@ -669,9 +676,13 @@ steady from the cycle it raises ``reg_req`` until the cycle after ``reg_ack``.
 It lowers ``reg_req`` in the cycle after ``reg_ack`` and keeps it low for at
 least one cycle before the next request. ``reg_ack`` is high for exactly one
 reg_clk cycle per access, and ``reg_rdata`` is valid in that cycle (0 for a
-write). An access takes about 4 reg_clk cycles. It takes at most 8 when
-neither domain has been in reset during the access or the one before it, and
-at most 16 after the end of a core reset that interrupted the access before.
+write). An access takes 4 reg_clk cycles, counted from the cycle in which
+``reg_req`` rises to the cycle of ``reg_ack``, and 7 at the rated clocks when it
+follows the previous access at the minimum spacing. The bounds below are
+counted the same way. An access takes at most 8 when neither domain has been in
+reset during the access or the one before it, and at most 16 after the end of
+a core reset that interrupted the access before. Otherwise it takes at most 16
+after the last reset ends.
 
 An INTERVAL write lands in the core domain before ``reg_ack`` rises. Every
 command sampled after the cycle of ``reg_ack`` is checked with the new value.
@@ -683,8 +694,16 @@ Resets
 ------
 
 ``core_rst_n`` and ``reg_rst_n`` may be asserted at any time, each alone or
-both. Each is held at least 4 cycles of its own clock. Internally each is
-released synchronously, two edges after the port rises.
+both. Each is held at least 4 cycles of its own clock. Assertion is
+asynchronous. From the fall of a reset port, the outputs of its domain that
+the table below names are low without waiting for a clock edge, so no record
+is transferred once ``core_rst_n`` is low. The registers of the domain are
+cleared by the second rising edge of its clock while the port is low. The
+reset is released synchronously, two edges after the port rises.
+
+If the clock of a domain is stopped while its reset port is low, the outputs
+stay low and the registers are cleared at the first edges once the clock runs
+again. The 4 cycles of the minimum reset count running cycles.
 
 .. list-table::
    :header-rows: 1
@@ -693,20 +712,20 @@ released synchronously, two edges after the port rises.
      - Outcome
    * - Core reset
      - Bank, rank and refresh state forgotten (every earlier command is too
-       old), counters and LOST zero, INTERVAL at reset values, FIFOs empty,
-       ``rec_valid``, ``trig_flag`` and ``trig_class`` low. Commands in flight
-       are dropped. Slots are ignored until the reset ends.
+       old), counters, LOST and the pending lost bit zero, INTERVAL at reset
+       values, FIFOs empty.
+       ``rec_valid``, ``trig_flag`` and ``trig_class`` are low from the fall
+       of ``core_rst_n``. Commands in flight are dropped. Slots are ignored
+       until the reset ends.
    * - Register reset
-     - ``reg_ack`` low from the second reg_clk edge after ``reg_rst_n`` falls
-       (the reset is synchronized, so an acknowledge already on its way can
-       still appear in the first cycle). No new access reaches the core. The core domain keeps
-       running, with its registers unchanged.
+     - ``reg_ack`` low from the fall of ``reg_rst_n``. No new access reaches
+       the core. The core domain keeps running, with its registers unchanged.
    * - Core reset during an access
      - The access stays pending with ``reg_ack`` low. After the core reset ends
        it is performed on the reset registers, and acknowledged. If the core
-       performed the access before the reset, ``reg_ack`` can come without
-       waiting for the reset to end, and a read then returns the value from
-       before the reset. The access is performed once more after the reset
+       performed the access before the reset, a read returns the value from
+       before the reset, even when ``reg_ack`` comes after the reset ends, and
+       ``reg_ack`` can come without waiting for the reset to end. The access is performed once more after the reset
        ends, so a written value stands whenever ``core_rst_n`` falls before
        the end of the ``reg_ack`` cycle. A core reset that falls later can
        clear it. ``reg_ack`` can rise up to two reg_clk cycles after
@@ -714,7 +733,8 @@ released synchronously, two edges after the port rises.
    * - Register reset during an access
      - The access is abandoned and never acknowledged. A write that already
        reached the core may have landed. Reads and writes have no side effect
-       beyond the written value, so software repeats the access.
+       beyond the written value, so software repeats the access. This holds
+       also when a core reset falls during the same access.
    * - First cycle after a reset ends
      - A request raised in the first reg_clk cycle after ``reg_rst_n`` rises
        is accepted and completes. A domain's reset ends after the second

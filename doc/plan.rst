@@ -187,8 +187,21 @@ Full scan uses SDFHx1 flops, which have only an inverted output, so chains
 invert. Eight chains run on the south edge, seven in the core domain and one in
 the register domain, stitched by placement. No chain ends on a synchronizer's
 first stage. ASAP7 scan flops have no asynchronous reset, so every flop resets
-synchronously, and ``tcm_reset_sync`` makes each domain's reset from its port,
-held inactive while ``scan_mode`` is high.
+synchronously. ``tcm_reset_sync`` makes each domain's reset from its port in
+two DFFASRHQNx1 stages, which the port presets and clears directly and which
+stay off the chains. The reset is therefore asserted at once and released two
+edges after the port rises, and it is held inactive while ``scan_mode`` is
+high. The registers take it at the first clock edge while the port is low, or
+at the second when the port falls within the reset tree's delay of the first.
+
+The core reset is a deep buffer tree, so the trigger port and the record port
+each have a reset synchronizer of their own with a short net. It drives the
+port gates (``tcm_port_gate``, a NAND2 and an inverter in place of the port
+buffer) that hold ``trig_flag``, ``trig_class`` and ``rec_valid`` low from
+the fall of ``core_rst_n``, and it stops the record port registers from
+loading. ``reg_ack`` has the same gate on the register domain's reset. With a
+stopped clock the gated outputs stay low while the port is low, and the
+registers are cleared once the clock runs.
 
 The insertion delay target is 350 ps. We budget about 40 ps for the mux,
 50 ps for a clock gate and 230 ps for the tree, with LVT clock buffers and

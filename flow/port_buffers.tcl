@@ -1,11 +1,12 @@
 # One buffer at every port (PRE_GLOBAL_PLACE_TCL)
 #
-# The RTL already puts a kit buffer behind the capture, trigger and record
-# ports, and buffer_ports would add a second one there, so the stock port
-# buffering is off and this adds a buffer only where a port meets anything
-# else. Clock ports stay as they are, since each feeds one clock mux. Every
-# port buffer is then held as dont_touch through global placement, because
-# the timing-driven placer starts with remove_buffers.
+# The RTL already puts a kit buffer behind the capture ports, rec_data and
+# rec_ready, and a port gate that ends in a kit inverter behind trig_*,
+# rec_valid and reg_ack. buffer_ports would add a second cell there, so the
+# stock port buffering is off and this adds a buffer only where a port meets
+# anything else. Clock ports stay as they are, since each feeds one clock
+# mux. Every port buffer or inverter is then held as dont_touch through global
+# placement, because the timing-driven placer starts with remove_buffers.
 source $::env(TCM_FLOW_DIR)/setup.tcl
 
 set block [ord::get_db_block]
@@ -22,7 +23,7 @@ foreach bterm [$block getBTerms] {
 
     set buffers {}
     foreach iterm $iterms {
-        if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
             lappend buffers [$iterm getInst]
         }
     }

@@ -3,7 +3,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
-        if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
             [$iterm getInst] setDoNotTouch 0
         }
     }

@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import math
 import pathlib
 import random
 import sys
@@ -42,17 +43,26 @@ WAIT_UNTIL_ACK = 0x01
 
 RESET_GARBAGE = 0x01
 RESET_AFTER_REQUEST = 0x02
+RESET_IN_TRAFFIC = 0x04
+RESET_CLOCK_STOPPED = 0x08
 
 REG_RESET_ABANDON = 0x01
 REG_RESET_FIRST_ACCESS = 0x02
 REG_RESET_WRITE = 0x04
+REG_RESET_AT_MOMENT = 0x08
+REG_RESET_CLOCK_STOPPED = 0x10
+
+REG_PERIOD_PS = 10_000
 
 READY_LOW = 0
 READY_HIGH = 1
 READY_RANDOM = 2
 READY_AFTER_VALID = 3
 
-TREFI = m.RULE_RESET[m.REFRESH]
+# tREFI of the interface's refresh examples, programmed by the refresh run
+TREFI = 12480
+# Longest step between the commands of a long walk, below 2^30 + 2^20
+MAX_STEP = (1 << 30) + (1 << 20) - 1
 WIDTHS = range(12, 17)
 TICKS = [1 << (width - 2) for width in WIDTHS]
 
@@ -212,28 +222,58 @@ class Case:
 
     # Resets
 
-    def core_reset(self, next_stamp, cycles=8, garbage=True, after_request=False, delay=0):
-        """Core reset; the garbage pairs during it end 2 CK before next_stamp."""
-        if any(self.recent):
+    def core_reset(self, next_stamp, cycles=8, garbage=True, after_request=False, delay=0,
+                   fall_per_mille=None, clock_stopped=False):
+        """Core reset; the garbage pairs during it end 2 CK before next_stamp.
+
+        fall_per_mille drops core_rst_n that far into the cycle after the edge
+        that samples the last pair, and clock_stopped drops it with core_clk
+        stopped after that pair. Both leave traffic, triggers and records in
+        flight, and the records not yet taken are lost.
+        """
+        in_flight = fall_per_mille is not None or clock_stopped
+        if not in_flight and any(self.recent):
             raise AssertionError(f"{self.name}: violation in flight before a core reset")
-        if len(self.records) != self.drained_at:
+        if not in_flight and len(self.records) != self.drained_at:
             raise AssertionError(f"{self.name}: records not drained before a core reset")
         flags = (RESET_GARBAGE if garbage else 0) | (RESET_AFTER_REQUEST if after_request else 0)
+        if fall_per_mille is not None:
+            if not 0 < fall_per_mille < 960 or fall_per_mille == 500:
+                raise AssertionError(f"{self.name}: core reset at {fall_per_mille}/1000")
+            flags |= RESET_IN_TRAFFIC
+        if clock_stopped:
+            flags |= RESET_CLOCK_STOPPED
         self._step(OP_CORE_RESET, flags=flags, f3=next_stamp - 2 * cycles - 4, f2=delay,
-                   arg=cycles)
+                   f1=len(self.records), f0=fall_per_mille or 0, arg=cycles)
         self.model.reset_core()
         self.recent = []
+        self.drained_at = len(self.records)
 
-    def reg_reset(self, cycles=5, abandon=None, abandon_delay=1, first=None, write=None):
-        """Register reset; write is an (address, data) access raised as the reset asserts."""
+    def reg_reset(self, cycles=5, abandon=None, abandon_delay=1, first=None, write=None,
+                  fall_ps=None, clock_stopped=False):
+        """Register reset; write is an (address, data) access raised as the reset asserts.
+
+        With fall_ps, the read of abandon is raised and reg_rst_n falls that
+        many ps after the abandon_delay-th reg_clk edge. With clock_stopped,
+        reg_clk stops in the cycle of that read's reg_ack and reg_rst_n falls
+        while it is stopped.
+        """
         if abandon is not None and write is not None:
             raise AssertionError(f"{self.name}: a register reset takes one access")
         flags = 0
         f0 = f1 = f3 = 0
         f2 = abandon_delay
         if abandon is not None:
-            flags |= REG_RESET_ABANDON
             f0 = abandon
+            if fall_ps is not None:
+                if not 0 < fall_ps < REG_PERIOD_PS - 20 or fall_ps == REG_PERIOD_PS // 2:
+                    raise AssertionError(f"{self.name}: register reset at {fall_ps} ps")
+                flags |= REG_RESET_AT_MOMENT
+                f2 = abandon_delay | fall_ps << 16
+            elif clock_stopped:
+                flags |= REG_RESET_CLOCK_STOPPED
+            else:
+                flags |= REG_RESET_ABANDON
         if write is not None:
             flags |= REG_RESET_WRITE
             f0, f2 = write
@@ -537,6 +577,7 @@ def build_refresh():
     case = Case("refresh", "Refresh postponement limit and its deadline")
     start(case)
     case.ready(READY_RANDOM, 224)
+    case.reg_write(m.ADDR_INTERVAL + m.REFRESH, TREFI)
     filler = [0]
 
     def idle_rank_command(stamp):
@@ -604,6 +645,40 @@ def build_refresh():
         idle_rank_command(base + k * 40 * TREFI)
 
     stamp = base + 6 * 40 * TREFI
+
+    case.phase("every armed rank flagged once, so that none is armed")
+    for rank in range(8):
+        state = case.model.ranks[rank]
+        if state.armed:
+            stamp = max(stamp, state.deadline) + 100
+            case.issue(MRS, stamp, rank, expect={m.REFRESH})
+
+    # Only the other ranks are seen until the deadline lies more than 2^31 CK
+    # back, where the sign of the modular difference alone calls it early.
+    for rank, idle in ((0, (1 << 31) + 200_000), (3, 3 << 30), (6, (1 << 32) + 50_000),
+                       (0, (1 << 32) - 3000)):
+        case.phase(f"rank {rank} unseen for {idle:#x} CK after its REF, then late")
+        stamp += 5000
+        case.issue(REF, stamp, rank, expect=(), slot=0)
+        others = [other for other in range(8) if other != rank]
+        count = -(-idle // MAX_STEP)
+        start_at = stamp
+        for index in range(count):
+            stamp = start_at + idle * (index + 1) // count
+            other = others[index % len(others)]
+            case.issue(ACT, stamp, other, index % 4, rank % 4, expect=(), slot=0)
+        stamp += 1
+        result = case.issue(ACT, stamp, rank, 2, 1, expect={m.REFRESH}, slot=0)
+        assert (result.record.rule, result.record.measured) == (m.REFRESH, m.MEASURE_MAX)
+        assert case.recent[-1] == 0x80 | m.REFRESH
+        # Unarmed by the report, so the next REF is early and arms the rank again
+        stamp += 100
+        case.issue(REF, stamp, rank, expect=(), slot=0)
+        case.issue(ACT, stamp + 9 * TREFI - 20, rank, 3, 2, expect=(), slot=0)
+        result = case.issue(ACT, stamp + 9 * TREFI, rank, 1, 3, expect={m.REFRESH}, slot=1)
+        assert result.record.measured == 0
+        stamp += 9 * TREFI
+
     rng = random.Random(61)
     for number, (refresh_interval, start_at) in enumerate(STORMS):
         case.phase(f"REF storm with tREFI {refresh_interval} from {start_at:#x}")
@@ -612,8 +687,10 @@ def build_refresh():
         ranks = rng.sample([0, 1, 2, 4, 5, 6], 3)
         stamp = refresh_storm(case, rng, stamp, ranks, 160 if number < 10 else 50)
     case.reg_write(m.ADDR_INTERVAL + m.REFRESH, TREFI)
+
     case.finish()
     return case
+
 
 
 # tREFI values over the 16-bit range, and where each storm starts, so that
@@ -948,6 +1025,35 @@ def build_ages():
     traffic = Traffic(case, seed=21, stamp=0x1000, violation=0.1, ranks=[0, 1, 2, 3, 4, 6, 7],
                       refresh=False)
     traffic.run(300)
+
+    # Four pairs in consecutive cycles, slot 0 alone. The first and last go to
+    # rank 0 BG0 bank 0, and the two steps between them go elsewhere.
+    stamp = traffic.stamp + 5000
+    walks = [
+        ("short steps", [(ACT, 5, 3), (ACT, 6, 9)]),
+        ("ACT steps", [(ACT, 5, 0x5555_555C), (ACT, 5, 0xAAAA_AAB8)]),
+        ("NOP steps", [(m.NOP, 0, 0x5555_555C), (m.NOP, 0, 0xAAAA_AAB8)]),
+        ("steps of 0x7FFFFFF0", [(ACT, 5, 0x7FFF_FFF0), (ACT, 5, 0xFFFF_FFE0)]),
+    ]
+    for name, steps in walks:
+        for code, extra in ((ACT, 20), (ACT, 0), (ACT, 73), (RD, 10), (RD, 21)):
+            long_walk = steps[-1][2] > 1 << 31
+            if not long_walk and extra == 0:
+                continue
+            total = extra + (1 << 32 if long_walk else 0)
+            case.phase(f"{m.RULE_NAMES[m.TRC if code == ACT else m.TRCD]} after {total:#x} CK "
+                       f"through {name}")
+            case.pair(cmd(ACT, stamp), None, expect=((), None))
+            for step_code, rank, offset in steps:
+                case.pair(cmd(step_code, stamp + offset, rank, 1, bank=1), None,
+                          expect=((), None))
+            expect = () if long_walk else {m.TRC if code == ACT else m.TRCD}
+            result = case.pair(cmd(code, stamp + total), None, expect=(expect, None))
+            if not long_walk:
+                assert (result.slots[0].record.rule, result.slots[0].record.measured) == (
+                    min(expect), extra)
+            case.idle(8)
+            stamp += total + 1000
     case.finish()
     return case
 
@@ -1230,6 +1336,56 @@ def build_resets():
     case.reg_read(m.ADDR_INTERVAL + m.TRAS)
     traffic = Traffic(case, seed=56, stamp=stamp, violation=0.05, refresh=False)
     traffic.run(200)
+    case.drain()
+    stamp = traffic.stamp + 2000
+
+    def violating_pairs(stamp, count):
+        # REF then ACT 1 CK later to one rank, so slot 1 always violates tRFC
+        for index in range(count):
+            rank = index % 8
+            result = case.pair(cmd(REF, stamp, rank), cmd(ACT, stamp + 1, rank))
+            assert result.trigger_flag
+            stamp += 2
+        return stamp
+
+    # Records queue while rec_ready is low and drain for a few cycles before
+    # the reset falls, so records, triggers and pairs are all in flight.
+    auto_drain = case.auto_drain
+    case.auto_drain = None
+    for number, fall in enumerate((40, 210, 380, 620, 790, 940)):
+        case.phase(f"core reset amid violating traffic, falling {fall}/1000 of a cycle "
+                   "after an edge")
+        case.ready(READY_LOW)
+        stamp = violating_pairs(stamp, 48)
+        case.ready(READY_HIGH)
+        stamp = violating_pairs(stamp, 5 + 3 * number)
+        case.core_reset(stamp + 100, cycles=8, garbage=number % 2 == 1, fall_per_mille=fall)
+        stamp = first_cycle_pair(stamp + 100)
+        case.drain()
+
+    case.phase("core reset with core_clk stopped, trigger and records pending")
+    case.ready(READY_LOW)
+    stamp = violating_pairs(stamp, 16)
+    case.core_reset(stamp + 100, cycles=8, garbage=True, clock_stopped=True)
+    case.ready(READY_HIGH)
+    stamp = first_cycle_pair(stamp + 100)
+    case.drain()
+    case.auto_drain = auto_drain
+
+    case.phase("register reset during a read, falling at 24 moments of a reg_clk cycle")
+    traffic = Traffic(case, seed=57, stamp=stamp, violation=0.05, refresh=False)
+    for moment in range(24):
+        fall_ps = (2 * moment + 1) * REG_PERIOD_PS // 48
+        case.reg_reset(cycles=4, abandon=m.ADDR_INTERVAL + m.TRC, abandon_delay=5,
+                       fall_ps=fall_ps, first=m.ADDR_ID if moment % 3 == 0 else None)
+        traffic.run(10)
+    case.reg_wait()
+
+    case.phase("register reset with reg_clk stopped in the cycle of reg_ack")
+    case.reg_reset(cycles=4, abandon=m.ADDR_ID, clock_stopped=True, first=m.ADDR_ID)
+    traffic.run(40)
+    case.reg_wait()
+    traffic.run(20)
     case.finish()
     return case
 
@@ -1244,6 +1400,17 @@ def build_registers():
         case.reg_read(m.ADDR_INTERVAL + rule)
     case.read_counters()
     case.reg_read(m.ADDR_LOST)
+
+    case.phase("reset tREFI read and used")
+    # MT40A1G8 refreshes 8192 times in 64 ms, so tREFI is 7812.5 ns
+    refresh_reset = math.ceil(64e6 / 8192 / 0.625)
+    assert case.model.read_register(m.ADDR_INTERVAL + m.REFRESH) == refresh_reset
+    case.reg_read(m.ADDR_INTERVAL + m.REFRESH, expected=refresh_reset)
+    # Placed just below the wrap, so the later traffic from stamp 1000 still rises
+    stamp = 0xFFF0_0000
+    case.issue(REF, stamp, rank=3, expect=())
+    case.issue(ACT, stamp + 9 * refresh_reset - 20, rank=3, expect=())
+    case.issue(ACT, stamp + 9 * refresh_reset, rank=3, bank_group=1, expect={m.REFRESH})
 
     case.phase("read-only and unmapped addresses")
     case.reg_write(m.ADDR_ID, 0)

@@ -67,7 +67,7 @@ RULE_NAMES = [
 # Reset intervals in CK at DDR4-3200
 RULE_RESET = [
     22, 22, 52, 74, 12, 44, 34, 66, 4, 11, 40, 4, 8, 24, 32, 12,
-    560, 22, 34, 66, 74, 128, 512, 8, 24, 12480, 1,
+    560, 22, 34, 66, 74, 128, 512, 8, 24, 12500, 1,
 ]
 
 # Register map
@@ -330,7 +330,9 @@ class TcmModel:
     # Time
 
     # We keep stamps in unbounded time, rebuilt from the modular differences of
-    # the 32-bit stamps. STAMP_WIDTH then only sets the too-old limit and CONFIG.
+    # the 32-bit stamps of every valid slot, NOP and deselect included. Ages and
+    # refresh deadlines are then exact over any length of walk, and STAMP_WIDTH
+    # only sets the too-old limit and CONFIG.
     def _full_time(self, stamp):
         if self.last_stamp is not None:
             step = (stamp - self.last_stamp) & MASK32
@@ -349,7 +351,7 @@ class TcmModel:
 
     # Checks
 
-    def _check_rank(self, command, rank, now, stamp):
+    def _check_rank(self, command, rank, now):
         """Violated rules of one command at one rank, each with its interval."""
         found = {}
         limits = self.intervals
@@ -406,14 +408,14 @@ class TcmModel:
         if code != MRS:
             test(TMOD, state.mode_register)
 
-        # Refresh deadline in 32-bit stamp time, checked before a REF moves it
+        # Refresh deadline, checked before a REF moves it
         if state.armed and limits[REFRESH]:
-            late = signed32(stamp - state.deadline)
+            late = now - state.deadline
             if late >= 0:
                 found[REFRESH] = late
         return found
 
-    def _update_rank(self, command, rank, now, stamp, violated_refresh):
+    def _update_rank(self, command, rank, now, violated_refresh):
         state = self.ranks[rank]
         code = command.code
         if command.is_bank:
@@ -460,22 +462,22 @@ class TcmModel:
         if code == REF:
             if not state.armed or violated_refresh:
                 state.armed = True
-                state.deadline = (stamp + ARM_REFRESHES * refresh_interval) & MASK32
+                state.deadline = now + ARM_REFRESHES * refresh_interval
             else:
-                moved = (state.deadline + refresh_interval) & MASK32
-                ceiling = (stamp + CEILING_REFRESHES * refresh_interval) & MASK32
-                state.deadline = ceiling if signed32(moved - ceiling) > 0 else moved
+                moved = state.deadline + refresh_interval
+                ceiling = now + CEILING_REFRESHES * refresh_interval
+                state.deadline = min(moved, ceiling)
         elif violated_refresh:
             state.armed = False
 
     def _process_slot(self, slot, word, stamp, previous):
         command = decode(word)
         result = SlotResult(command=command, stamp=stamp & MASK32)
+        now = self._full_time(stamp)
         if command is None:
             return result
-        now = self._full_time(stamp)
 
-        per_rank = {rank: self._check_rank(command, rank, now, stamp) for rank in command.ranks}
+        per_rank = {rank: self._check_rank(command, rank, now) for rank in command.ranks}
         if (slot == 1 and previous is not None and command.is_bank and previous.is_bank
                 and previous.ranks == command.ranks
                 and previous.bank_index == command.bank_index
@@ -483,7 +485,7 @@ class TcmModel:
             per_rank[command.ranks[0]][SAME_BANK] = 0
 
         for rank in command.ranks:
-            self._update_rank(command, rank, now, stamp, REFRESH in per_rank[rank])
+            self._update_rank(command, rank, now, REFRESH in per_rank[rank])
 
         union = {}
         for rank in sorted(per_rank):
@@ -552,7 +554,7 @@ class TcmModel:
             now = self.time + step
         found = {}
         for rank in command.ranks:
-            for rule, measured in self._check_rank(command, rank, now, stamp).items():
+            for rule, measured in self._check_rank(command, rank, now).items():
                 found.setdefault(rule, measured)
         if (previous is not None and command.is_bank and previous.is_bank
                 and previous.ranks == command.ranks

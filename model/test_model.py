@@ -1,5 +1,6 @@
 """Hand-worked cases for the reference model (run with: python3 -m pytest model)."""
 
+import math
 import pathlib
 import random
 import re
@@ -16,6 +17,13 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 def single(model, stamp, code, rank=0, bank_group=0, bank=0, **options):
     word = encode(code, rank, bank_group, bank, **options)
     return model.process_pair(1, [word, 0], [stamp, 0]).slots[0]
+
+
+def example_model(width=14):
+    # The refresh examples of the interface use tREFI = 12480
+    model = TcmModel(width)
+    model.write_register(m.ADDR_INTERVAL + m.REFRESH, 12_480)
+    return model
 
 
 # Rule table
@@ -62,6 +70,12 @@ def test_write_rule_resets_follow_formulas():
     assert m.RULE_RESET[m.WRA_ACT] == m.RULE_RESET[m.TWR] + m.RULE_RESET[m.TRP]
 
 
+def test_refresh_interval_reset_follows_gram():
+    # MT40A1G8: 8192 refreshes in 64 ms, so tREFI is 7812.5 ns
+    assert m.RULE_RESET[m.REFRESH] == math.ceil(64e6 / 8192 / 0.625) == 12_500
+    assert TcmModel().read_register(m.ADDR_INTERVAL + m.REFRESH) == 12_500
+
+
 # Decode
 
 @pytest.mark.parametrize("code", [ACT, RD, RDA, WR, WRA, PRE, PREA, REF, MRS, ZQCS, ZQCL])
@@ -76,7 +90,7 @@ def test_deselect_nop_and_reserved_are_ignored():
     reserved = encode(PRE) | 1 << 18
     assert m.decode(reserved) is None
     model = TcmModel()
-    result = model.process_pair(3, [encode(m.NOP), reserved], [10, 5])
+    result = model.process_pair(3, [encode(m.NOP), reserved], [5, 10])
     assert result.trigger == 0
 
 
@@ -173,7 +187,7 @@ def test_idle_rank_ages_across_ticks():
 # Refresh postponement
 
 def test_refresh_example_of_interface():
-    model = TcmModel()
+    model = example_model()
     flagged = []
     for k in range(12):
         if 1 <= k <= 8:
@@ -186,7 +200,7 @@ def test_refresh_example_of_interface():
 
 
 def test_steady_postponement_is_flagged_once_and_rearmed():
-    model = TcmModel()
+    model = example_model()
     stamps = [25_000 * k for k in range(20)]
     flagged = [s for s in stamps if m.REFRESH in single(model, s, REF, rank=0).violations]
     # Re-armed from 200,000 with nine intervals of slack, flagged again 8 REFs later.
@@ -195,7 +209,7 @@ def test_steady_postponement_is_flagged_once_and_rearmed():
 
 def test_long_gap_then_rearm_then_shorter_gap():
     trefi = 12_480
-    model = TcmModel()
+    model = example_model()
     assert single(model, 1000, REF, rank=3).violations == {}
     late = single(model, 1000 + 20 * trefi, REF, rank=3)
     assert late.violations == {m.REFRESH: 11 * trefi}
@@ -205,7 +219,7 @@ def test_long_gap_then_rearm_then_shorter_gap():
 
 def test_debt_crossing_the_limit_reported_once():
     trefi = 12_480
-    model = TcmModel()
+    model = example_model()
     single(model, 500, REF, rank=1)
     assert single(model, 500 + 9 * trefi - 1, ACT, rank=1).violations == {}
     assert single(model, 500 + 9 * trefi + 5, ACT, rank=1, bank=1).violations == {
@@ -218,7 +232,7 @@ def test_debt_crossing_the_limit_reported_once():
 
 def test_pull_in_then_postponement():
     trefi = 12_480
-    model = TcmModel()
+    model = example_model()
     stamp = 0
     for _ in range(12):
         single(model, stamp, REF, rank=5)
@@ -228,6 +242,29 @@ def test_pull_in_then_postponement():
     assert single(model, last + 17 * trefi - 1, ACT, rank=5).violations == {}
     assert single(model, last + 17 * trefi + 4, ACT, rank=5, bank_group=1).violations == {
         m.REFRESH: 4}
+
+
+def test_refresh_deadline_after_a_long_idle():
+    # Other ranks walk the stamp more than 2^31 CK past the deadline, so the
+    # sign of the modular difference alone would call rank 0 early.
+    model = example_model()
+    start = 0x1234_5678
+    single(model, start, REF)
+    step = (1 << 30) + (1 << 19)
+    stamp = start
+    for rank in (1, 2, 3):
+        stamp += step
+        assert single(model, stamp & m.MASK32, ACT, rank=rank).violations == {}
+    assert stamp >= start + (1 << 31) + 200_000
+    late = single(model, (stamp + 1) & m.MASK32, ACT)
+    assert late.violations == {m.REFRESH: stamp + 1 - start - 9 * 12_480}
+    assert (late.record.rule, late.record.measured) == (m.REFRESH, m.MEASURE_MAX)
+    # Unarmed after the report, so the next REF is early and arms it again
+    rearm = stamp + 100
+    assert single(model, rearm & m.MASK32, REF).violations == {}
+    assert single(model, (rearm + 9 * 12_480 - 20) & m.MASK32, ACT, bank=1).violations == {}
+    assert single(model, (rearm + 9 * 12_480) & m.MASK32, ACT, bank_group=2).violations == {
+        m.REFRESH: 0}
 
 
 def test_idle_rank_never_flagged():
@@ -431,6 +468,38 @@ def test_outcomes_do_not_depend_on_stamp_width(seed):
         outcomes.append(trace)
     assert all(trace == outcomes[0] for trace in outcomes)
     assert sum(1 for item in outcomes[0] if item) > 100
+
+
+@pytest.mark.parametrize("steps", [
+    [(ACT, 5, 0x5555_555C), (ACT, 5, 0xAAAA_AAB8)],
+    [(m.NOP, 0, 0x5555_555C), (m.NOP, 0, 0xAAAA_AAB8)],
+    [(ACT, 5, 0x7FFF_FFF0), (ACT, 5, 0xFFFF_FFE0)],
+])
+@pytest.mark.parametrize("code, extra", [(ACT, 20), (ACT, 0), (ACT, 73), (RD, 10), (RD, 21)])
+def test_entry_older_than_a_stamp_walk_of_2_32(steps, code, extra):
+    model = TcmModel()
+    start = 0x0100_0000
+    assert single(model, start, ACT).violations == {}
+    for step_code, rank, offset in steps:
+        assert single(model, (start + offset) & m.MASK32, step_code, rank=rank, bank_group=1,
+                      bank=1).violations == {}
+    assert single(model, (start + extra) & m.MASK32, code).violations == {}
+
+
+def test_entry_ages_positive_control():
+    model = TcmModel()
+    single(model, 0x0100_0000, ACT)
+    assert single(model, 0x0100_0014, ACT).violations == {m.TRC: 20}
+    model = TcmModel()
+    single(model, 0x0100_0000, ACT)
+    assert single(model, 0x0100_000A, RD).violations == {m.TRCD: 10}
+
+
+def test_nop_stamps_must_rise():
+    model = TcmModel()
+    single(model, 100, m.NOP)
+    with pytest.raises(ValueError):
+        single(model, 100, ACT)
 
 
 def test_too_old_limit_follows_width():

@@ -52,6 +52,8 @@ module elmali_tcm
   logic host_clk;
   logic rst;
   logic host_rst;
+  logic trigger_rst;
+  logic record_rst;
 
   tcm_clock_mux u_core_clock_mux (
     .clk       (core_clk),
@@ -79,6 +81,23 @@ module elmali_tcm
     .rst_n     (reg_rst_n),
     .scan_mode (scan_mode),
     .rst       (host_rst)
+  );
+
+  // The trigger and record ports get resets of their own. The core reset is
+  // a deep buffer tree, too slow for the port gates once the reset is
+  // released, and each of these drives a few gates beside its ports.
+  tcm_reset_sync u_trigger_reset (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst       (trigger_rst)
+  );
+
+  tcm_reset_sync u_record_reset (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst       (record_rst)
   );
 
   // Scan chains are stitched by the flow
@@ -353,6 +372,7 @@ module elmali_tcm
   tcm_trigger u_trigger (
     .clk           (clk),
     .rst           (rst),
+    .port_rst      (trigger_rst),
     .trigger_flag  (trigger_flag),
     .trigger_class (trigger_class),
     .trig_flag     (trig_flag),
@@ -362,6 +382,7 @@ module elmali_tcm
   tcm_record_fifo u_record_fifo (
     .clk            (clk),
     .rst            (rst),
+    .port_rst       (record_rst),
     .record_valid   (record_valid),
     .record0        (record0),
     .record1        (record1),

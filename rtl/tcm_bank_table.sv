@@ -167,10 +167,6 @@ module tcm_bank_table
 
   // Live-value table, written with the macros
   logic [ENTRIES-1:0]      live_value;
-  logic [EW-1:0]           epoch_reference;
-  logic [EW-1:0]           epoch_next;
-  logic [1:0]              ticks;
-  logic [1:0]              first_write_age;
   logic [ENTRIES-1:0][1:0] age;
   logic [ENTRIES-1:0]      auto_precharge;
 
@@ -203,15 +199,93 @@ module tcm_bank_table
     end
   end
 
+  // Ticks between valid commands
+  // We count every span of ticks as a saturated sum of the steps between
+  // consecutive valid commands. A single difference across two or more steps
+  // can pass 2^32 CK and wrap to a young age.
+  logic [EW-1:0] epoch_reference;
+  logic [EW-1:0] epoch_next;
+  logic [1:0]    lead_ticks_next;
+  logic [1:0]    gap_ticks_next;
+  logic [1:0]    lone_ticks_next;
+  logic [1:0]    lead_ticks;
+  logic [1:0]    gap_ticks;
+  logic [1:0]    lone_ticks;
+  logic [1:0]    decode_ticks;
+  logic [1:0]    decode_age;
+  logic [1:0]    ticks;
+  logic [1:0]    first_write_age;
+
+  always_comb begin
+    epoch_next = epoch_reference;
+    if (valid[1]) begin
+      epoch_next = stamp[1][31:W-2];
+    end else if (valid[0]) begin
+      epoch_next = stamp[0][31:W-2];
+    end
+  end
+
+  // Steps of the S0 pair: to slot 0, from slot 0 to slot 1, and to slot 1
+  // when slot 0 is idle
+  assign lead_ticks_next = saturate(capture_stamp[0][31:W-2] - epoch_next);
+  assign gap_ticks_next = saturate(capture_stamp[1][31:W-2] - capture_stamp[0][31:W-2]);
+  assign lone_ticks_next = saturate(capture_stamp[1][31:W-2] - epoch_next);
+
+  // Ticks and slot 0 age of the S1 pair
+  always_comb begin
+    decode_ticks = 2'd0;
+    decode_age = 2'd0;
+    if (valid[1]) begin
+      decode_ticks = valid[0] ? age_sum(lead_ticks, gap_ticks) : lone_ticks;
+      decode_age = gap_ticks;
+    end else if (valid[0]) begin
+      decode_ticks = lead_ticks;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      epoch_reference <= '0;
+      ticks <= '0;
+    end else begin
+      epoch_reference <= epoch_next;
+      ticks <= decode_ticks;
+    end
+    lead_ticks <= lead_ticks_next;
+    gap_ticks <= gap_ticks_next;
+    lone_ticks <= lone_ticks_next;
+    first_write_age <= decode_age;
+  end
+
+  // Spans to the S0 pair
+  // Route 0 ends at slot 0, route 1 at slot 1 through slot 0, and route 2 at
+  // slot 1 with slot 0 idle. No valid bit reaches this table at S0, so we
+  // register all three and S1 picks slot 1's route by slot 0's valid bit.
+  localparam int ROUTES = 3;
+
+  logic [ROUTES-1:0][1:0] distance;
+  logic [1:0]             age_span;
+  logic [SLOTS-1:0][1:0]  recent_span;
+  logic [SLOTS-1:0][1:0]  previous_span;
+
+  assign distance[0] = lead_ticks_next;
+  assign distance[1] = age_sum(lead_ticks_next, gap_ticks_next);
+  assign distance[2] = lone_ticks_next;
+
+  assign age_span = age_sum(ticks, decode_ticks);
+  assign recent_span[1] = decode_ticks;
+  assign recent_span[0] = age_sum(first_write_age, decode_ticks);
+  assign previous_span[1] = 2'd0;
+  assign previous_span[0] = decode_age;
+
   // Live value, age and auto-precharge bit are read at the S1 edge with the
   // macros. An entry that P-2 writes at this same edge is forwarded instead.
-  // Stamp distances are taken here from the capture stamps, a cycle ahead.
-  logic [SLOTS-1:0][1:0] read_age;
-  logic [SLOTS-1:0]      read_ap;
-  logic [SLOTS-1:0][1:0] read_ticks;
-  logic [SLOTS-1:0][1:0] recent_stale;
-  logic [SLOTS-1:0][1:0] previous_stale;
-  logic                  early_pair_stale;
+  logic [SLOTS-1:0][1:0]        read_age;
+  logic [SLOTS-1:0]             read_ap;
+  logic [ROUTES-1:0][1:0]       read_ticks;
+  logic [ROUTES-1:0][SLOTS-1:0] recent_stale;
+  logic [ROUTES-1:0][SLOTS-1:0] previous_stale;
+  logic                         early_pair_stale;
 
   always_ff @(posedge clk) begin
     source <= source_next;
@@ -219,58 +293,43 @@ module tcm_bank_table
       read_live[s] <= live_value[read_address[s]];
       read_age[s] <= age[read_address[s]];
       read_ap[s] <= auto_precharge[read_address[s]];
-      read_ticks[s] <= saturate(capture_stamp[s][31:W-2] - epoch_reference);
+    end
+    for (int r = 0; r < ROUTES; r++) begin
+      read_ticks[r] <= age_sum(age_span, distance[r]);
       for (int w = 0; w < SLOTS; w++) begin
-        recent_stale[s][w] <= capture_stamp[s][31:W-2] - fetch_stamp[w][31:W-2] >= EW'(2);
-        previous_stale[s][w] <= capture_stamp[s][31:W-2] - stamp[w][31:W-2] >= EW'(2);
+        recent_stale[r][w] <= age_sum(recent_span[w], distance[r]) >= 2'd2;
+        previous_stale[r][w] <= age_sum(previous_span[w], distance[r]) >= 2'd2;
       end
     end
-    early_pair_stale <= capture_stamp[1][31:W-2] - capture_stamp[0][31:W-2] >= EW'(2);
+    early_pair_stale <= gap_ticks_next >= 2'd2;
   end
 
-  // Epoch reference of the ages
+  // Route of each slot
+  logic [SLOTS-1:0][1:0]       slot_ticks;
+  logic [SLOTS-1:0][SLOTS-1:0] slot_recent_stale;
+  logic [SLOTS-1:0][SLOTS-1:0] slot_previous_stale;
 
   always_comb begin
-    epoch_next = epoch_reference;
-    if (fetch_valid[1]) begin
-      epoch_next = fetch_stamp[1][31:W-2];
-    end else if (fetch_valid[0]) begin
-      epoch_next = fetch_stamp[0][31:W-2];
-    end
-  end
-
-  // Ticks of the next pair, counted a cycle early
-  logic [1:0] ticks_next;
-  logic [1:0] first_age_next;
-
-  always_comb begin
-    ticks_next = 2'd0;
-    first_age_next = 2'd0;
-    if (valid[1]) begin
-      ticks_next = saturate(stamp[1][31:W-2] - epoch_next);
-      first_age_next = saturate(stamp[1][31:W-2] - stamp[0][31:W-2]);
-    end else if (valid[0]) begin
-      ticks_next = saturate(stamp[0][31:W-2] - epoch_next);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ticks <= '0;
+    slot_ticks[0] = read_ticks[0];
+    slot_recent_stale[0] = recent_stale[0];
+    slot_previous_stale[0] = previous_stale[0];
+    if (valid[0]) begin
+      slot_ticks[1] = read_ticks[1];
+      slot_recent_stale[1] = recent_stale[1];
+      slot_previous_stale[1] = previous_stale[1];
     end else begin
-      ticks <= ticks_next;
+      slot_ticks[1] = read_ticks[2];
+      slot_recent_stale[1] = recent_stale[2];
+      slot_previous_stale[1] = previous_stale[2];
     end
-    first_write_age <= first_age_next;
   end
 
   // Ages and auto-precharge bits, written at the S3 edge
   always_ff @(posedge clk) begin
     if (rst) begin
-      epoch_reference <= '0;
       age <= '1;
       auto_precharge <= '0;
     end else begin
-      epoch_reference <= epoch_next;
       for (int e = 0; e < ENTRIES; e++) begin
         if (fetch_write[1] && fetch_address[1] == 7'(e)) begin
           age[e] <= 2'd0;
@@ -307,12 +366,12 @@ module tcm_bank_table
             ({64{source[s][1]}} & written_state[0]) |
             ({64{source[s][0]}} & stored);
 
-      entry_age = age_sum(read_age[s], read_ticks[s]);
+      entry_age = age_sum(read_age[s], slot_ticks[s]);
       if (source[s][4]) begin
-        stale = recent_stale[s][1];
+        stale = slot_recent_stale[s][1];
         entry_ap = merged_ap[1];
       end else if (source[s][3]) begin
-        stale = recent_stale[s][0];
+        stale = slot_recent_stale[s][0];
         entry_ap = merged_ap[0];
       end else begin
         stale = entry_age >= 2'd2;
@@ -345,7 +404,7 @@ module tcm_bank_table
       end
       select_next[s][1] = hit[1];
       select_next[s][0] = hit[0] && !hit[1];
-      stale_next[s] = hit[1] ? previous_stale[s][1] : (hit[0] && previous_stale[s][0]);
+      stale_next[s] = hit[1] ? slot_previous_stale[s][1] : (hit[0] && slot_previous_stale[s][0]);
     end
   end
 

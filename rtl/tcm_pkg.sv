@@ -78,7 +78,7 @@ package tcm_pkg;
   // Rule table reset values in CK, DDR4-3200
   localparam logic [NUM_RULES*INTERVAL_WIDTH-1:0] RULE_RESET = {
     16'd1,     // 26 same bank, same pair (enable)
-    16'd12480, // 25 tREFI
+    16'd12500, // 25 tREFI
     16'd24,    // 24 tMOD
     16'd8,     // 23 tMRD
     16'd512,   // 22 tZQoper

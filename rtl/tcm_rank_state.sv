@@ -247,6 +247,16 @@ module tcm_rank_state
     end
   end
 
+  // Slot 1 nearly 2^31 CK or more after the last stamp before the pair
+  logic [31:0] second_advance;
+  logic        second_far;
+
+  assign second_advance = fast_sum(32'(stamp[1][31:W-2]), ~32'(epoch_next), 1'b1);
+
+  always_ff @(posedge clk) begin
+    second_far <= valid[1] && (second_advance[EW-1] || (&second_advance[EW-2:1]));
+  end
+
   // Rank, bank-group and field decode of the next pair
   logic [SLOTS-1:0][RANKS-1:0] hit_next;
   logic [SLOTS-1:0][1:0]       half_hit_next;
@@ -372,16 +382,36 @@ module tcm_rank_state
   // deadline is a single add or compare, and slot 1's outcome is found in
   // parallel with slot 0's. The limit min(D + tREFI, S + 17 tREFI) is taken
   // as D < S + 16 tREFI, which needs no add before the compare.
+  //
+  // The sign of S - D says whether a deadline has passed only while S is
+  // less than 2^31 CK past it, and a rank may be idle far longer. So every
+  // armed rank's deadline is compared with the last stamp of every pair, and
+  // the outcome is kept in a passed bit, which the rule reads along with its
+  // own compare. A deadline that is not passed lies less than 2^21 CK after
+  // the last stamp before the pair, so the compare is exact unless slot 1
+  // comes nearly 2^31 CK after that stamp, and then the deadline is passed
+  // anyway (second_far). A wrapped bit marks a deadline that the stamps have
+  // run 2^31 CK or more beyond, so that the reported interval still saturates.
   logic [SLOTS-1:0][1:0][31:0] due;
   logic [SLOTS-1:0][1:0]       due_armed;
+  logic [SLOTS-1:0][1:0]       due_passed;
+  logic [SLOTS-1:0][1:0]       due_wrapped;
   logic [1:0]                  violation0;
   logic [1:0]                  violation1;
-  logic [1:0][31:0]            deadline_seen0;
   logic [1:0][31:0]            deadline_seen1;
+  logic [1:0][31:0]            report0;
+  logic [1:0][31:0]            report1;
+  logic [1:0]                  arm_first;
+  logic [1:0]                  kept_first;
+  logic [1:0]                  moved_reached;
   logic [1:0][31:0]            deadline_first;
   logic [1:0]                  armed_first;
+  logic [1:0]                  passed_first;
+  logic [1:0]                  wrapped_first;
   logic [1:0][31:0]            deadline_second;
   logic [1:0]                  armed_second;
+  logic [1:0]                  passed_second;
+  logic [1:0]                  wrapped_second;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -391,10 +421,22 @@ module tcm_rank_state
       logic        armed_own1;
       logic        hit0;
       logic        hit1;
+      logic        reached0;
+      logic        passed0;
+      logic        wrapped0;
       logic        arm0;
       logic        move0;
+      logic        ceiling0;
+      logic        reached1;
       logic        armed1;
       logic        past1;
+      logic        wrapped1;
+      logic        refresh0;
+      logic        refresh1;
+      logic        idle_armed0;
+      logic        idle_armed1;
+      logic        idle_own1;
+      logic        idle_wrapped1;
       logic        arm1;
       logic        move1;
       logic [31:0] after_first;
@@ -408,23 +450,43 @@ module tcm_rank_state
       hit1 = half_hit[1][h];
 
       // Slot 0
-      violation0[h] = hit0 && armed0 && refresh_enable && reached(~stamp_inverse[0], due0);
+      reached0 = reached(~stamp_inverse[0], due0);
+      passed0 = due_passed[0][h] || reached0;
+      wrapped0 = due_wrapped[0][h] || (due_passed[0][h] && !reached0);
+      violation0[h] = hit0 && armed0 && refresh_enable && passed0;
       arm0 = hit0 && refresh_command[0] && (!armed0 || violation0[h]);
       move0 = hit0 && refresh_command[0] && armed0 && !violation0[h];
-      after_first = reached(due0, plus16[0]) ? plus17[0] : fast_sum(due0, interval, 1'b0);
-      deadline_seen0[h] = due0;
+      moved_reached[h] = reached(second_less_one, due0) || second_past_limit;
+
+      // With tREFI at 0 a move keeps a passed deadline, however far behind.
+      ceiling0 = reached(due0, plus16[0]) && !due_passed[0][h];
+      if (ceiling0) begin
+        after_first = plus17[0];
+      end else begin
+        after_first = fast_sum(due0, interval, 1'b0);
+      end
+
       deadline_first[h] = arm0 ? plus9[0] : (move0 ? after_first : due0);
       armed_first[h] = arm0 || move0 || (armed0 && !violation0[h]);
+      arm_first[h] = arm0;
+      kept_first[h] = !arm0 && !(move0 && (refresh_enable || ceiling0));
+
+      // A wrapped deadline is reported as 2^31 CK before the stamp, because
+      // the checker reads only the low part of a larger difference.
+      report0[h] = wrapped0 ? {!s2_stamp[0][31], s2_stamp[0][30:0]} : due0;
+
+      reached1 = reached(~stamp_inverse[1], due1);
 
       // Slot 1, after slot 0 when both reach one rank
       armed1 = through[h] ? armed_first[h] : armed_own1;
       deadline_seen1[h] = through[h] ? deadline_first[h] : due1;
+      wrapped1 = due_wrapped[1][h] || second_far || (due_passed[1][h] && !reached1);
       if (through[h] && arm0) begin
         past1 = second_past_arm;
       end else if (through[h] && move0) begin
-        past1 = reached(second_less_one, due1) || second_past_limit;
+        past1 = moved_reached[h];
       end else begin
-        past1 = reached(~stamp_inverse[1], due1);
+        past1 = due_passed[1][h] || second_far || reached1;
       end
       violation1[h] = hit1 && armed1 && refresh_enable && past1;
       arm1 = hit1 && refresh_command[1] && (!armed1 || violation1[h]);
@@ -432,13 +494,106 @@ module tcm_rank_state
       if (through[h] && arm0) begin
         second_step = first_plus10;
       end else if (through[h] && move0) begin
-        second_step = reached(due1, double_step_bound) ? double_step_limit
-                                                       : fast_sum(due1, interval2, 1'b0);
+        if (reached(due1, double_step_bound) && !due_passed[1][h]) begin
+          second_step = double_step_limit;
+        end else begin
+          second_step = fast_sum(due1, interval2, 1'b0);
+        end
       end else begin
-        second_step = reached(due1, plus16[1]) ? plus17[1] : fast_sum(due1, interval, 1'b0);
+        if (reached(due1, plus16[1]) && !due_passed[1][h] && !second_far) begin
+          second_step = plus17[1];
+        end else begin
+          second_step = fast_sum(due1, interval, 1'b0);
+        end
       end
       deadline_second[h] = arm1 ? plus9[1] : (move1 ? second_step : deadline_seen1[h]);
       armed_second[h] = arm1 || move1 || (armed1 && !violation1[h]);
+
+      // Passed bits of the hit ranks
+      // With the rule on, a hit rank whose deadline has passed is flagged, so
+      // its bits are clear. With tREFI at 0 nothing is flagged and every new
+      // deadline lies at or before its REF, so the bits follow from the
+      // commands alone, which keeps them off the chain through slot 0.
+      refresh0 = hit0 && refresh_command[0];
+      refresh1 = hit1 && refresh_command[1];
+      idle_armed0 = refresh0 || armed0;
+      idle_own1 = through[h] ? idle_armed0 : armed_own1;
+      idle_armed1 = refresh1 || idle_own1;
+      passed_first[h] = !refresh_enable && idle_armed0 && (refresh0 || passed0);
+      wrapped_first[h] = !refresh_enable && idle_armed0 && !(refresh0 && !armed0) && wrapped0;
+      if (through[h] && refresh0 && !armed0) begin
+        idle_wrapped1 = 1'b0;
+      end else if (through[h] && refresh0) begin
+        idle_wrapped1 = wrapped0 || (!ceiling0 && (second_far || !reached1));
+      end else begin
+        idle_wrapped1 = wrapped1;
+      end
+      passed_second[h] = !refresh_enable && idle_armed1 &&
+                         (refresh1 || (through[h] && refresh0) || due_passed[1][h] ||
+                          second_far || reached1);
+      wrapped_second[h] = !refresh_enable && idle_armed1 && !(refresh1 && !idle_own1) &&
+                          idle_wrapped1;
+
+      if (!through[h] && wrapped1) begin
+        report1[h] = {!s2_stamp[1][31], s2_stamp[1][30:0]};
+      end else begin
+        report1[h] = deadline_seen1[h];
+      end
+    end
+  end
+
+  // Passed bits of every rank after the pair
+  logic [RANKS-1:0] passed;
+  logic [RANKS-1:0] wrapped;
+  logic [RANKS-1:0] passed_next;
+  logic [RANKS-1:0] wrapped_next;
+
+  logic [31:0] last_stamp;
+  logic        any_valid;
+
+  assign last_stamp = s2_valid[1] ? s2_stamp[1] : s2_stamp[0];
+  assign any_valid = |s2_valid;
+
+  always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      logic last_reached;
+      logic reach;
+      logic wrap;
+
+      last_reached = reached(last_stamp, deadline[r]);
+      if (hit[0][r] && !kept_first[r/4]) begin
+        reach = arm_first[r/4] ? second_past_arm : moved_reached[r/4];
+        wrap = 1'b0;
+      end else if (hit[0][r]) begin
+        reach = second_far || last_reached;
+        wrap = second_far || (passed_first[r/4] && !last_reached);
+      end else begin
+        reach = second_far || last_reached;
+        wrap = second_far || (passed[r] && !last_reached);
+      end
+
+      if (hit[1][r]) begin
+        passed_next[r] = passed_second[r/4];
+        wrapped_next[r] = wrapped_second[r/4];
+      end else if (hit[0][r]) begin
+        passed_next[r] = armed_first[r/4] && (passed_first[r/4] || (s2_valid[1] && reach));
+        wrapped_next[r] = armed_first[r/4] && (wrapped_first[r/4] || (s2_valid[1] && wrap));
+      end else begin
+        passed_next[r] = armed[r] && (passed[r] || (any_valid && reach));
+        wrapped_next[r] = armed[r] && (wrapped[r] || (any_valid && wrap));
+      end
+    end
+  end
+
+  // The passed bits sit on the free-running clock, because a deadline must
+  // be checked at every pair, not only at the ticks that open a rank's gate.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      passed <= '0;
+      wrapped <= '0;
+    end else begin
+      passed <= passed_next;
+      wrapped <= wrapped_next;
     end
   end
 
@@ -458,8 +613,12 @@ module tcm_rank_state
           due[s][h] <= deadline[index];
           due_armed[s][h] <= armed[index];
         end
+        due_passed[s][h] <= passed_next[index];
+        due_wrapped[s][h] <= wrapped_next[index];
         if (rst) begin
           due_armed[s][h] <= 1'b0;
+          due_passed[s][h] <= 1'b0;
+          due_wrapped[s][h] <= 1'b0;
         end
       end
     end
@@ -687,10 +846,10 @@ module tcm_rank_state
         secondary_fresh[s][f-2] <= second_live[s][f];
       end
     end
-    refresh_deadline[0] <= violation0[s2_chip_select[0]] ? deadline_seen0[s2_chip_select[0]]
-                                                         : deadline_seen0[1];
-    refresh_deadline[1] <= violation1[s2_chip_select[1]] ? deadline_seen1[s2_chip_select[1]]
-                                                         : deadline_seen1[1];
+    refresh_deadline[0] <= violation0[s2_chip_select[0]] ? report0[s2_chip_select[0]]
+                                                         : report0[1];
+    refresh_deadline[1] <= violation1[s2_chip_select[1]] ? report1[s2_chip_select[1]]
+                                                         : report1[1];
   end
 
   always_ff @(posedge clk) begin

@@ -9,6 +9,7 @@ module tcm_record_fifo
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    port_rst,
 
   // S5 records, written at the S6 edge
   input  logic [1:0]              record_valid,
@@ -195,7 +196,9 @@ module tcm_record_fifo
     .data_out(ready_buffered)
   );
 
-  assign port_load = valid_n | ready_buffered;
+  // No load while the port reset holds rec_valid low, so that no record
+  // leaves the port registers unseen
+  assign port_load = (valid_n | ready_buffered) & ~port_rst;
 
   // Prefetch buffer, oldest in buffer0
   always_ff @(posedge clk) begin
@@ -220,8 +223,8 @@ module tcm_record_fifo
     end
   end
 
-  // Port registers, holding the complement so that the port buffers hang
-  // straight off the QN outputs of the kit's scan flops
+  // Port registers, holding the complement so that the port buffer and gate
+  // hang straight off the QN outputs of the kit's scan flops
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_n <= 1'b1;
@@ -236,8 +239,9 @@ module tcm_record_fifo
     end
   end
 
-  tcm_port_buffer #(.WIDTH(1)) u_valid_buffer (
+  tcm_port_gate #(.WIDTH(1)) u_valid_gate (
     .data_in(~valid_n),
+    .enable(~port_rst),
     .data_out(rec_valid)
   );
 

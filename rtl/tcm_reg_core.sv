@@ -80,7 +80,7 @@ module tcm_reg_core
   );
 
   // The reg reset is taken at its port, so no access starts once it is
-  // asserted, ahead of the request falling
+  // asserted, whether it or the falling request crosses first
   tcm_sync #(.WIDTH(1)) u_reg_reset_sync (
     .clk(clk),
     .data_in(reg_rst_n),

@@ -39,9 +39,11 @@ module tcm_reg_port (
   } state_t;
 
   state_t state;
+  logic   host_ack;
   logic   acknowledge_synced;
   logic   core_released;
   logic   core_reset_synced;
+  logic   offered;
   logic   accept;
   logic [1:0] confirm_count;
 
@@ -52,9 +54,8 @@ module tcm_reg_port (
     .data_out(acknowledge_synced)
   );
 
-  // The core reset is taken at its port, three core cycles ahead of the
-  // core's own reset, so that a reset asserted up to the end of the reg_ack
-  // cycle is still seen while the request is held
+  // The core reset is taken at its port, so that a reset asserted up to the
+  // end of the reg_ack cycle is still seen while the request is held
   tcm_sync #(.WIDTH(1)) u_core_reset_sync (
     .clk(reg_clk),
     .data_in(core_rst_n),
@@ -64,7 +65,8 @@ module tcm_reg_port (
   assign core_reset_synced = ~core_released;
 
   // A new request waits until the core has dropped its acknowledge
-  assign accept = (state == IDLE || state == RELEASE) && reg_req && !acknowledge_synced && !rst;
+  assign offered = (state == IDLE || state == RELEASE) && reg_req && !acknowledge_synced;
+  assign accept = offered && !rst;
 
   // Handshake
   always_ff @(posedge reg_clk) begin
@@ -72,10 +74,10 @@ module tcm_reg_port (
       state <= IDLE;
       confirm_count <= 2'd0;
       request <= 1'b0;
-      reg_ack <= 1'b0;
+      host_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= 1'b0;
+      host_ack <= 1'b0;
       case (state)
         IDLE: begin
           if (accept) begin
@@ -87,7 +89,7 @@ module tcm_reg_port (
           if (acknowledge_synced && !core_reset_synced) begin
             state <= CONFIRM;
             confirm_count <= 2'd0;
-            reg_ack <= 1'b1;
+            host_ack <= 1'b1;
             reg_rdata <= read_data;
           end
         end
@@ -124,13 +126,23 @@ module tcm_reg_port (
     end
   end
 
-  // Access held from acceptance until the next one, through any reset
+  // Access loaded with every offered request and held until the next one.
+  // The load ignores the reset, which rises at any time, so a reset that
+  // falls just before the accepting edge can miss the request register but
+  // never leaves a partly loaded word behind a raised request.
   always_ff @(posedge reg_clk) begin
-    if (accept) begin
+    if (offered) begin
       access_write <= reg_write;
       access_address <= reg_addr;
       access_wdata <= reg_wdata;
     end
   end
+
+  // Port gate, low from the moment the reset port falls
+  tcm_port_gate #(.WIDTH(1)) u_ack_gate (
+    .data_in(host_ack),
+    .enable(~rst),
+    .data_out(reg_ack)
+  );
 
 endmodule

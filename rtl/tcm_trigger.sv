@@ -1,7 +1,8 @@
-// S6 trigger port registers, each driving its port through one buffer
+// S6 trigger port registers, each driving its port through one port gate
 module tcm_trigger (
   input  logic       clk,
   input  logic       rst,
+  input  logic       port_rst,
 
   input  logic       trigger_flag,
   input  logic [6:0] trigger_class,
@@ -14,7 +15,7 @@ module tcm_trigger (
   logic [6:0] class_n;
 
   // The registers hold the complement. The kit's scan flops have only a QN
-  // output, so the port buffer then hangs straight off QN with no inverter.
+  // output, so the port gate then hangs straight off QN with no inverter.
   always_ff @(posedge clk) begin
     if (rst) begin
       flag_n <= 1'b1;
@@ -25,14 +26,16 @@ module tcm_trigger (
     end
   end
 
-  // Port buffers
-  tcm_port_buffer #(.WIDTH(1)) u_flag_buffer (
+  // Port gates, low from the moment the reset port falls
+  tcm_port_gate #(.WIDTH(1)) u_flag_gate (
     .data_in(~flag_n),
+    .enable(~port_rst),
     .data_out(trig_flag)
   );
 
-  tcm_port_buffer #(.WIDTH(7)) u_class_buffer (
+  tcm_port_gate #(.WIDTH(7)) u_class_gate (
     .data_in(~class_n),
+    .enable(~port_rst),
     .data_out(trig_class)
   );
 

@@ -235,11 +235,16 @@ if {![dict exists $grid_layers $tcm::top_routing_layer]} {
 }
 
 # Scan flops
+# The reset synchronizer stages need an asynchronous preset and clear, which
+# no scan flop of the kit has, so they are the only flops left off the chains.
 set scan 0
 set plain {}
+set reset_stages 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^SDFH} $master]} {
+    if {[regexp {^DFFASRH} $master] && [regexp {_reset[./]u_(first|second)_stage$} [$inst getName]]} {
+        incr reset_stages
+    } elseif {[regexp {^SDFH} $master]} {
         incr scan
         foreach pin {SE SI} {
             set iterm [$inst findITerm $pin]
@@ -251,7 +256,7 @@ foreach inst [$block getInsts] {
         lappend plain "[$inst getName] ($master)"
     }
 }
-puts "Scan flops: $scan, flops without scan: [llength $plain]"
+puts "Scan flops: $scan, reset synchronizer stages: $reset_stages, flops without scan: [llength $plain]"
 foreach flop $plain {
     miss "flop $flop has no scan"
 }

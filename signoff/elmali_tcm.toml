@@ -63,9 +63,10 @@ reason = "PAR (bit 27), C[2] (bit 24) and the row and column address A13-A11 and
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins; each enters two-flop synchronizers only, in its own domain and in the other one"
-# In shift mode scan_mode holds both internal resets off and every flop
-# takes SI, so the reset pins reach no register there and need no entry.
+reason = "asynchronous reset pins; each presets and clears the two stages of the reset synchronizers of its own domain, and enters a plain two-flop synchronizer in the other domain"
+# Shift mode needs no entry. Sign-off does not search a mode that only
+# shifts the chains, and there scan_mode holds the internal resets and the
+# port gates off, so the pins reach only the reset synchronizer stages.
 
 [[crossing]]
 scheme = "synchroniser"

@@ -36,10 +36,25 @@ module elmali_tcm_tb;
   localparam int REG_LIMIT_AFTER_RESET = 16;
   localparam int DRAIN_TIMEOUT = 20000;
   localparam realtime WATCHDOG_NS = 400_000.0;
+  localparam realtime REG_PERIOD_NS = 10.0;
+  localparam realtime POWER_UP_FALL_NS = 0.1;
+  localparam realtime SETTLE_NS = 0.02;
+  localparam realtime CLOCK_STOP_NS = 3.0;
+
+  localparam int RESET_GARBAGE = 0;
+  localparam int RESET_AFTER_REQUEST = 1;
+  localparam int RESET_IN_TRAFFIC = 2;
+  localparam int RESET_CLOCK_STOPPED = 3;
+
+  localparam int REG_RESET_ABANDON = 0;
+  localparam int REG_RESET_FIRST_ACCESS = 1;
+  localparam int REG_RESET_WRITE = 2;
+  localparam int REG_RESET_AT_MOMENT = 3;
+  localparam int REG_RESET_CLOCK_STOPPED = 4;
 
   // Ports
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic [1:0] cap_valid = '0;
   logic [27:0] cap_ca0 = '0;
   logic [27:0] cap_ca1 = '0;
@@ -51,7 +66,7 @@ module elmali_tcm_tb;
   wire [63:0] rec_data;
   logic rec_ready = 1'b0;
   logic reg_clk = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic reg_rst_n = 1'b1;
   logic reg_req = 1'b0;
   logic reg_write = 1'b0;
   logic [9:0] reg_addr = '0;
@@ -92,17 +107,25 @@ module elmali_tcm_tb;
     .scan_out(scan_out)
   );
 
-  // Clocks
+  // Clocks, each stopped low while its running bit is clear
   real core_period_ns = 1.111;
+  bit core_clock_running = 1'b1;
+  bit reg_clock_running = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.111;
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period_ns / 2.0);
+      if (core_clock_running || core_clk) core_clk = ~core_clk;
+    end
   end
 
   initial begin
     #3.3;
-    forever #5.0 reg_clk = ~reg_clk;
+    forever begin
+      #(REG_PERIOD_NS / 2.0);
+      if (reg_clock_running || reg_clk) reg_clk = ~reg_clk;
+    end
   end
 
   // Case files
@@ -150,7 +173,48 @@ module elmali_tcm_tb;
   // Core reset state
   bit core_reset_active = 1'b1;
   bit release_core = 1'b0;
-  int core_reset_cycles = 0;
+
+  // Outputs held low by each reset from the fall of its pin, without waiting
+  // for a clock edge. Nothing is judged before the first fall, since a
+  // netlist starts from random states.
+  bit core_fall_seen = 1'b0;
+  bit reg_fall_seen = 1'b0;
+
+  task automatic check_core_quiet(input string moment);
+    if (trig_flag !== 1'b0 || trig_class !== 7'h00 || rec_valid !== 1'b0)
+      fail($sformatf("trig_flag %b, trig_class %h, rec_valid %b %s", trig_flag, trig_class,
+                     rec_valid, moment));
+  endtask
+
+  task automatic check_reg_quiet(input string moment);
+    if (reg_ack !== 1'b0) fail($sformatf("reg_ack %b %s", reg_ack, moment));
+  endtask
+
+  always @(negedge core_rst_n) begin
+    core_fall_seen = 1'b1;
+    #(SETTLE_NS);
+    if (core_rst_n === 1'b0) check_core_quiet("just after core_rst_n fell");
+  end
+
+  always @(core_clk) begin
+    if (core_fall_seen && core_rst_n === 1'b0) begin
+      #(SETTLE_NS);
+      if (core_rst_n === 1'b0) check_core_quiet("at a core_clk edge in core reset");
+    end
+  end
+
+  always @(negedge reg_rst_n) begin
+    reg_fall_seen = 1'b1;
+    #(SETTLE_NS);
+    if (reg_rst_n === 1'b0) check_reg_quiet("just after reg_rst_n fell");
+  end
+
+  always @(reg_clk) begin
+    if (reg_fall_seen && reg_rst_n === 1'b0) begin
+      #(SETTLE_NS);
+      if (reg_rst_n === 1'b0) check_reg_quiet("at a reg_clk edge in register reset");
+    end
+  end
 
   // Trigger check and latency measurement
   logic [7:0] expected_trigger [64];
@@ -225,21 +289,16 @@ module elmali_tcm_tb;
     received_index++;
   endtask
 
+  // rec_ready follows its mode in core reset too, so that a record offered
+  // there would be taken at the next edge.
   task automatic receive();
     bit ready;
     if (!checking) begin
       rec_ready = 1'b0;
       return;
     end
-    if (core_reset_active) begin
-      if (core_reset_cycles >= 3 && rec_valid !== 1'b0) fail("rec_valid not low in core reset");
-      holding = 1'b0;
-      valid_cycles = 0;
-      rec_ready = 1'b0;
-      return;
-    end
     if (rec_valid !== 1'b0 && rec_valid !== 1'b1) fail("rec_valid unknown");
-    if (holding && (rec_valid !== 1'b1 || rec_data !== held_data))
+    if (!core_reset_active && holding && (rec_valid !== 1'b1 || rec_data !== held_data))
       fail("record withdrawn or changed while rec_ready was low");
     if (rec_valid === 1'b1 && valid_cycles == 0) ready_delay = int'(next_random() & 8'd3);
     case (ready_mode)
@@ -248,6 +307,13 @@ module elmali_tcm_tb;
       READY_RANDOM: ready = next_random() < ready_level[7:0];
       default: ready = rec_valid === 1'b1 && valid_cycles >= ready_delay;
     endcase
+    if (core_reset_active) begin
+      if (rec_valid === 1'b1 && ready) fail("record transferred while core_rst_n is low");
+      holding = 1'b0;
+      valid_cycles = 0;
+      rec_ready = ready;
+      return;
+    end
     if (rec_valid === 1'b1) begin
       if (ready) begin
         take_record(rec_data);
@@ -280,7 +346,6 @@ module elmali_tcm_tb;
       release_core = 1'b0;
       core_reset_active = 1'b0;
     end
-    if (core_reset_active) core_reset_cycles++;
     cap_valid = valid;
     cap_ca0 = ca0;
     cap_ca1 = ca1;
@@ -306,14 +371,13 @@ module elmali_tcm_tb;
   bit agent_sampled = 1'b0;
   bit agent_ready = 1'b0;
   bit expect_ack = 1'b0;
-  bit ack_grace = 1'b0;
   logic [191:0] agent_step = '0;
   int core_low_reg_cycles = 0;
 
   always @(negedge reg_clk) begin
     if (core_rst_n === 1'b0) core_low_reg_cycles++;
     else core_low_reg_cycles = 0;
-    if (checking && reg_rst_n === 1'b1 && reg_ack !== 1'b0 && !expect_ack && !ack_grace)
+    if (checking && reg_rst_n === 1'b1 && reg_ack !== 1'b0 && !expect_ack)
       fail("reg_ack without an access waiting for it");
     if (checking && reg_ack === 1'b1 && core_low_reg_cycles >= 3)
       fail("reg_ack while the core is in reset");
@@ -387,18 +451,55 @@ module elmali_tcm_tb;
   task automatic agent_reset(input logic [191:0] item);
     logic [7:0] flags;
     logic [31:0] read_data;
+    realtime fall_at;
+    realtime next_negedge;
+    bit acked;
+    bit reading;
+    int waited;
     flags = item[183:176];
-    if (flags[0]) begin
-      // Raise a read and reset in the middle of it; an ack before the reset is allowed
+    reading = flags[REG_RESET_ABANDON] || flags[REG_RESET_AT_MOMENT]
+              || flags[REG_RESET_CLOCK_STOPPED];
+    if (reading) begin
+      // A read in progress when the reset falls
       reg_req = 1'b1;
       reg_write = 1'b0;
       reg_addr = item[41:32];
       expect_ack = 1'b1;
-      repeat (item[127:96]) @(negedge reg_clk);
+    end
+    if (flags[REG_RESET_ABANDON]) repeat (item[127:96]) @(negedge reg_clk);
+    if (flags[REG_RESET_AT_MOMENT]) begin
+      // Fall a given time after a given edge. An acknowledge before the fall
+      // completes the read, and the request is then dropped as usual.
+      @(posedge reg_clk);
+      fall_at = $realtime + REG_PERIOD_NS * real'(item[111:96] - 1)
+                + real'(item[127:112]) / 1000.0;
+      next_negedge = $realtime + REG_PERIOD_NS / 2.0;
+      acked = 1'b0;
+      while (next_negedge < fall_at) begin
+        @(negedge reg_clk);
+        if (acked) begin
+          reg_req = 1'b0;
+          expect_ack = 1'b0;
+        end
+        acked = reg_ack === 1'b1;
+        next_negedge = $realtime + REG_PERIOD_NS;
+      end
+      #(fall_at - $realtime);
+    end
+    if (flags[REG_RESET_CLOCK_STOPPED]) begin
+      // reg_clk stays low from the middle of the reg_ack cycle
+      waited = 0;
+      while (reg_ack !== 1'b1) begin
+        @(negedge reg_clk);
+        waited++;
+        if (waited >= 200) give_up("no reg_ack before the register reset");
+      end
+      reg_clock_running = 1'b0;
+      #(CLOCK_STOP_NS);
     end
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
-    if (flags[2]) begin
+    if (flags[REG_RESET_WRITE]) begin
       // Raise a write with the reset and drop it after one edge. It must not land.
       reg_req = 1'b1;
       reg_write = 1'b1;
@@ -406,10 +507,13 @@ module elmali_tcm_tb;
       reg_wdata = item[127:96];
     end
     expect_ack = 1'b0;
-    ack_grace = 1'b1;
     previous_access_clean = 1'b0;
+    if (flags[REG_RESET_CLOCK_STOPPED]) begin
+      #(CLOCK_STOP_NS);
+      check_reg_quiet("with reg_clk stopped in register reset");
+      reg_clock_running = 1'b1;
+    end
     @(negedge reg_clk);
-    ack_grace = 1'b0;
     reg_req = 1'b0;
     reg_write = 1'b0;
     for (int i = 1; i < item[31:0]; i++) begin
@@ -417,7 +521,7 @@ module elmali_tcm_tb;
       @(negedge reg_clk);
     end
     reg_rst_n = 1'b1;
-    if (flags[1]) begin
+    if (flags[REG_RESET_FIRST_ACCESS]) begin
       reg_access(1'b0, item[73:64], '0, read_data);
       if (read_data !== item[159:128])
         fail($sformatf("first access after register reset reads %h, expected %h", read_data,
@@ -426,6 +530,7 @@ module elmali_tcm_tb;
   endtask
 
   initial begin : register_agent
+    #(POWER_UP_FALL_NS);
     reg_rst_n = 1'b0;
     repeat (6) @(negedge reg_clk);
     reg_rst_n = 1'b1;
@@ -452,30 +557,61 @@ module elmali_tcm_tb;
   endtask
 
   // Step execution
+  // Drop core_rst_n. Pairs in flight report nothing, and the records that
+  // the receiver has not taken by now are lost.
+  task automatic assert_core_reset(input int record_target);
+    core_rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    cap_valid = 2'b00;
+    for (int i = -TRIGGER_LATENCY; i <= 1; i++) expected_trigger[(cycle + i) % 64] = '0;
+    if (received_index > record_target)
+      fail($sformatf("%0d records received before the core reset, expected at most %0d",
+                     received_index, record_target));
+    received_index = record_target;
+    holding = 1'b0;
+    valid_cycles = 0;
+  endtask
+
   task automatic core_reset(input logic [191:0] item);
     logic [7:0] flags;
     logic [31:0] base;
+    realtime fall_at;
     flags = item[183:176];
     base = item[159:128];
-    if (flags[1]) begin
+    if (flags[RESET_AFTER_REQUEST]) begin
       while (!agent_sampled) idle();
       repeat (item[127:96]) idle();
     end
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    core_reset_active = 1'b1;
-    core_reset_cycles = 0;
-    // The first cycle of the reset is driven here, the rest below
-    cap_valid = 2'b00;
-    expected_trigger[(cycle + 1) % 64] = '0;
-    check_trigger();
-    receive();
+    if (flags[RESET_IN_TRAFFIC]) begin
+      // Between two edges, a fraction of a period after the one that samples
+      // the last pair
+      @(posedge core_clk);
+      fall_at = $realtime + core_period_ns * real'(item[63:32]) / 1000.0;
+      if (item[63:32] > 500) idle();
+      #(fall_at - $realtime);
+      assert_core_reset(int'(item[95:64]));
+    end else if (flags[RESET_CLOCK_STOPPED]) begin
+      // core_clk stays low after the last pair, so the reset meets no edge
+      core_clock_running = 1'b0;
+      #(CLOCK_STOP_NS);
+      assert_core_reset(int'(item[95:64]));
+      #(CLOCK_STOP_NS);
+      check_core_quiet("with core_clk stopped in core reset");
+      core_clock_running = 1'b1;
+    end else begin
+      @(negedge core_clk);
+      assert_core_reset(int'(item[95:64]));
+      // The first cycle of the reset is driven here, the rest below
+      expected_trigger[(cycle + 1) % 64] = '0;
+      check_trigger();
+      receive();
+    end
     // Garbage pairs (ACT to rank 0 bank 0 in both slots) up to the first edge
     // after the port rises, which is still ignored; the next step's pair is
     // sampled at the second edge, the first that is checked.
     for (int i = 0; i <= item[31:0]; i++) begin
       if (i == item[31:0]) release_core = 1'b1;
-      if (flags[0])
+      if (flags[RESET_GARBAGE])
         drive(2'b11, 28'h400_0000, 28'h400_0000, base + 2 * i, base + 2 * i + 1, '0);
       else
         idle();
@@ -546,7 +682,9 @@ module elmali_tcm_tb;
     int waited;
     load_case();
 
-    // Both resets at power-up
+    // Both resets fall at power-up before any clock edge, so that they act
+    // from any start state
+    #(POWER_UP_FALL_NS);
     core_rst_n = 1'b0;
     repeat (4) idle();
     checking = 1'b1;

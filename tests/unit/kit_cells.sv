@@ -33,3 +33,37 @@ module ICGx4_ASAP7_75t_R (
 
   assign GCLK = CLK & enable_latch;
 endmodule
+
+module NAND2x1_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+  assign Y = ~(A & B);
+endmodule
+
+module INVx2_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+  assign Y = ~A;
+endmodule
+
+// QN holds the complement of D; SETN clears QN and wins over RESETN
+module DFFASRHQNx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic D,
+  input  logic RESETN,
+  input  logic SETN,
+  output logic QN
+);
+  always_ff @(posedge CLK or negedge RESETN or negedge SETN) begin
+    if (!SETN) begin
+      QN <= 1'b0;
+    end else if (!RESETN) begin
+      QN <= 1'b1;
+    end else begin
+      QN <= ~D;
+    end
+  end
+endmodule

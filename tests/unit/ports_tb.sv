@@ -60,6 +60,7 @@ module ports_tb;
   tcm_trigger u_trigger (
     .clk(muxed_clk),
     .rst(rst),
+    .port_rst(rst),
     .trigger_flag(trigger_flag),
     .trigger_class(trigger_class),
     .trig_flag(trig_flag),

@@ -16,6 +16,7 @@ module record_fifo_tb;
   tcm_record_fifo dut (
     .clk(clk),
     .rst(rst),
+    .port_rst(rst),
     .record_valid(record_valid),
     .record0(record0),
     .record1(record1),

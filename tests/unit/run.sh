@@ -26,13 +26,13 @@ run_test() {
   fi
 }
 
-run_test ports_tb rtl/tcm_port_buffer.sv rtl/tcm_clock_mux.sv rtl/tcm_sync.sv rtl/tcm_reset_sync.sv \
+run_test ports_tb rtl/tcm_port_buffer.sv rtl/tcm_port_gate.sv rtl/tcm_clock_mux.sv rtl/tcm_sync.sv rtl/tcm_reset_sync.sv \
   rtl/tcm_capture.sv rtl/tcm_trigger.sv
 
-run_test record_fifo_tb rtl/tcm_pkg.sv rtl/tcm_port_buffer.sv rtl/tcm_sram_128x64.sv \
+run_test record_fifo_tb rtl/tcm_pkg.sv rtl/tcm_port_buffer.sv rtl/tcm_port_gate.sv rtl/tcm_sram_128x64.sv \
   rtl/models/fakeregfile_128x64.sv rtl/tcm_record_fifo.sv
 
-run_test reg_port_tb rtl/tcm_pkg.sv rtl/tcm_sync.sv rtl/tcm_reset_sync.sv rtl/tcm_clock_gate.sv \
+run_test reg_port_tb rtl/tcm_pkg.sv rtl/tcm_port_gate.sv rtl/tcm_sync.sv rtl/tcm_reset_sync.sv rtl/tcm_clock_gate.sv \
   rtl/tcm_reg_port.sv rtl/tcm_reg_core.sv rtl/tcm_rule_table.sv rtl/tcm_counters.sv
 
 exit $status
