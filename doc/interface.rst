@@ -152,9 +152,8 @@ All functional ports are synchronous. In functional mode ``scan_mode`` and
 Slot 0 is the earlier command of a pair. Stamps count CK modulo 2^32 and rise
 strictly from slot 0 to slot 1 and from pair to pair. Consecutive slots with
 ``cap_valid`` high, NOPs and deselects included, must lie less than 2^31 CK
-apart, because every stamp comparison uses
-the sign of the modular difference. A slot with ``cap_valid`` low is ignored,
-and its stamp need not rise.
+apart, because stamps are compared by the sign of their modular difference.
+A slot with ``cap_valid`` low is ignored, and its stamp need not rise.
 
 Command word
 ------------

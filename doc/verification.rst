@@ -28,6 +28,12 @@ files with ``$readmemh`` and plays them cycle by cycle. It checks:
 * every register access (one-cycle ``reg_ack``, ``reg_rdata`` of 0 for a
   write, no ``reg_ack`` without a request, and the access times of the
   register port section);
+* ``trig_flag``, ``trig_class`` and ``rec_valid`` low 20 ps after every fall
+  of ``core_rst_n`` and after every core_clk edge while it is low, no record
+  taken while it is low, and ``reg_ack`` likewise for ``reg_rst_n``. Both
+  reset pins start high and fall at 0.1 ns, before the first clock edge, so
+  that the power-up reset is a fall in every simulator and from every start
+  state. Nothing is judged before that fall;
 * the counters and ``LOST`` read back at the end of every run.
 
 A run passes when its last line is ``BENCH PASS``. The watchdog ends a run at
@@ -51,7 +57,8 @@ macro models in ``rtl/models/`` and simulation models of the few kit cells that
 the RTL instantiates, and selected by its plusargs
 (``+test=rules +period_ns=1.111``). ``+period_ns`` sets the core_clk period
 (1.111 ns by default). reg_clk runs at 10 ns, and ``scan_mode`` and
-``scan_en`` stay low. Each run takes well under a second of wall time.
+``scan_en`` stay low. Either clock can be stopped by a step. Each run takes
+well under a second of wall time.
 
 Runs
 ----
@@ -84,7 +91,15 @@ Runs
        up to the limit, pairs of REF to one rank, REF timed so that the moved
        deadline and the REF's stamp plus 17 tREFI lie 1 CK apart, and every
        deadline probed 1 CK before it and at or past it (up to 2^30 CK past).
-     - DR-3
+       The run programs tREFI 12480 first. Four long idles of one rank
+       (2^31 + 200,000, 3 x 2^30, 2^32 + 50,000 and 2^32 - 3,000 CK, with
+       commands to the other ranks less than 2^30 + 2^20 CK apart), each
+       ended by an ACT that must report rule 25 with interval 16383, then the
+       early REF that re-arms the rank and its next deadline at 9 tREFI.
+       Then every rank with its late ACT 2^32 + 50 to 2^32 + 7,050 CK past
+       its deadline (odd ranks stepping and ending in slot 1 behind another
+       rank's command), each reporting 16383.
+     - DR-3, IR-17
    * - ``+test=ages``
      - First ACT then RD after reset and to a long-idle bank, legal and early
        PRE across the tick of every stamp width, long same-bank pair chains,
@@ -95,8 +110,12 @@ Runs
        bound, one to three ticks plus a few CK later, just under and over four
        ticks, and eight ticks later, with the ticks passed in one pair or one
        at a time. Pairs whose slot 0 ends tick 2^j - 1 (for every j) and whose
-       slot 1 follows 0 to 4 ticks later.
-     - DR-1, DR-7, DR-9
+       slot 1 follows 0 to 4 ticks later. Fifteen walks of 2^32 CK or more in
+       three or four consecutive pairs (ACT steps, NOP steps, two steps of
+       0x7FFFFFF0 and a short one), ending in an ACT 0, 20 or 73 CK or a RD 10
+       or 21 CK past the first ACT's stamp modulo 2^32, none of which may
+       violate, after positive controls of the same shape within one tick.
+     - DR-1, DR-7, DR-9, IR-18
    * - ``+test=records``
      - Random ``rec_ready``, a receiver that raises ``rec_ready`` only after it
        sees ``rec_valid``, records of several pairs held back and drained in
@@ -114,16 +133,28 @@ Runs
        raised in the reg_clk cycle in which ``reg_rst_n`` falls (the register
        side still takes them, and neither may land), both resets together, a
        pair in the first checked core cycle and a register access in the first
-       reg_clk cycle after each reset.
-     - DR-4, DR-6
+       reg_clk cycle after each reset. Six core resets amid traffic in which
+       every pair violates, with records queued and then draining, falling
+       40 to 940 thousandths of a cycle after an edge; a core reset with
+       core_clk stopped while ``trig_flag`` and ``rec_valid`` are high; 24
+       register resets during a read, spread over one reg_clk cycle; a
+       register reset with reg_clk stopped in the ``reg_ack`` cycle. The run
+       opens with two core resets at stamps below 4096: ACT, RD and WR to
+       every rank, then after the reset RD and REF a few CK later, which
+       would break tWTR_L and ACT to REF against them; REF to every rank,
+       then after the reset ACT 10 CK later (tRFC) and past 9 tREFI (rule
+       25). None may report.
+     - DR-4, DR-6, IR-15
    * - ``+test=registers``
      - ID, CONFIG, reset values, read-only and unmapped addresses, interval
        widths, LOST and COUNT writes and wrap, every COUNT and LOST written
        with its own value while idle and read back, counters written while
        other counters count and while they count themselves, tRCD written
        during traffic and used from the first command after ``reg_ack``, rules
-       disabled by 0, programmed intervals under traffic.
-     - DR-6, DR-8
+       disabled by 0, programmed intervals under traffic. ``INTERVAL[25]``
+       reads 12500 after reset, and a deadline probe at 9 x 12500 CK shows
+       that value in use.
+     - DR-6, DR-8, IR-16
    * - ``+test=rank``
      - PRE-all against the rank's last ACT, RD and WR to another bank, ACT after
        PRE-all, REF on both chip selects, ACT at 0, RDA at 22 and REF at 56
@@ -179,14 +210,15 @@ bench does not override parameters. Scan shift, the four-state reset
 simulation and gate-level runs are separate checks.
 
 Two mutants that the sign-off mutation check draws survive because no input
-sequence makes them change an output. Clearing bit 0 of ``first_write_age`` in
-a rank's age update (``rtl/tcm_rank_state.sv``) keeps a stamp written by slot 0
-live for one more tick only once it is more than ``2^(STAMP_WIDTH-2)`` CK old,
-where its difference is still exact and above every interval, so no rule can
-fire on it. Letting the second-push write of the record order queue
-(``rtl/tcm_record_fifo.sv``) fire in a cycle that pushes fewer than two records
-writes only the entry just past the last queued record, which a later push
-overwrites before the drain can read it.
+sequence that the specification pins down makes them change an output. Letting
+the second-push write of the record order queue (``rtl/tcm_record_fifo.sv``)
+fire in a cycle that pushes fewer than two records writes only the entry just
+past the last queued record, which a later push overwrites before the drain
+can read it. Holding the core side's copy of the register reset released
+(``u_reg_reset_sync`` in ``rtl/tcm_reg_core.sv``) changes only an access
+raised before ``reg_rst_n`` fell, since the register side accepts no request
+after the fall. For such an access the specification lets a write land or
+not and gives a read no effect.
 
 Random traffic never sends a column command to a bank within 66 CK after an
 RDA or WRA to it, because such a sequence is illegal in DDR4. The directed

@@ -655,8 +655,16 @@ def build_refresh():
 
     # Only the other ranks are seen until the deadline lies more than 2^31 CK
     # back, where the sign of the modular difference alone calls it early.
-    for rank, idle in ((0, (1 << 31) + 200_000), (3, 3 << 30), (6, (1 << 32) + 50_000),
-                       (0, (1 << 32) - 3000)):
+    # Then every rank once with its late command 2^32 + 50 to 2^32 + 7050 CK
+    # past the deadline, where the modular difference alone would give a small
+    # interval. Odd ranks step from slot 1 and end in slot 1 behind a command
+    # to another rank.
+    idles = [(0, (1 << 31) + 200_000, 0), (3, 3 << 30, 0), (6, (1 << 32) + 50_000, 0),
+             (0, (1 << 32) - 3000, 0)]
+    for rank in range(8):
+        late_slot = rank % 2
+        idles.append((rank, (1 << 32) + 9 * TREFI + 49 + 1000 * rank - late_slot, late_slot))
+    for rank, idle, late_slot in idles:
         case.phase(f"rank {rank} unseen for {idle:#x} CK after its REF, then late")
         stamp += 5000
         case.issue(REF, stamp, rank, expect=(), slot=0)
@@ -666,11 +674,17 @@ def build_refresh():
         for index in range(count):
             stamp = start_at + idle * (index + 1) // count
             other = others[index % len(others)]
-            case.issue(ACT, stamp, other, index % 4, rank % 4, expect=(), slot=0)
+            case.issue(ACT, stamp, other, index % 4, rank % 4, expect=(), slot=late_slot)
         stamp += 1
-        result = case.issue(ACT, stamp, rank, 2, 1, expect={m.REFRESH}, slot=0)
+        if late_slot == 0:
+            result = case.issue(ACT, stamp, rank, 2, 1, expect={m.REFRESH}, slot=0)
+        else:
+            stamp += 1
+            result = case.pair(cmd(ACT, stamp - 1, others[count % len(others)], 3, 3),
+                               cmd(ACT, stamp, rank, 2, 1),
+                               expect=((), {m.REFRESH})).slots[1]
         assert (result.record.rule, result.record.measured) == (m.REFRESH, m.MEASURE_MAX)
-        assert case.recent[-1] == 0x80 | m.REFRESH
+        assert case.recent[-1] & 0x9F == 0x80 | m.REFRESH
         # Unarmed by the report, so the next REF is early and arms the rank again
         stamp += 100
         case.issue(REF, stamp, rank, expect=(), slot=0)
@@ -1268,10 +1282,42 @@ def build_resets():
                   expect=((), {m.TCCD_S, m.TCCD_L, m.RD_WR, m.SAME_BANK}))
         return stamp + 2000
 
+    # Both rounds keep their stamps below 4096, inside one tick of the default
+    # stamp width, so the ages cannot hide stamps that a reset failed to clear.
+    case.phase("core reset forgets the stamps of every rank")
+    base = 200
+    words = [cmd(ACT, base + 8 * group + rank, rank, group)
+             for group in range(4) for rank in range(8)]
+    words += [cmd(RD, base + 40 + rank, rank, 0) for rank in range(8)]
+    words += [cmd(WR, base + 56 + rank, rank, 1) for rank in range(8)]
+    for index in range(0, len(words), 2):
+        case.pair(words[index], words[index + 1], expect=((), ()))
+    case.drain()
+    stamp = base + 66
+    case.core_reset(stamp, cycles=8, garbage=True)
+    # tWTR_L against each WR, then ACT to REF against each rank's last ACT
+    for rank in range(8):
+        case.issue(RD, stamp + rank, rank, 1, 1, expect=())
+    for rank in range(8):
+        case.issue(REF, stamp + 16 + rank, rank, expect=())
+
+    case.phase("core reset forgets every REF and the refresh arming")
+    case.drain()
+    base = 1000
+    for rank in range(8):
+        case.issue(REF, base + rank, rank, expect=())
+    stamp = base + 10
+    case.core_reset(stamp, cycles=8, garbage=True)
+    for rank in range(8):
+        case.issue(ACT, stamp + rank, rank, 0, 2, expect=())
+    for rank in range(8):
+        case.issue(ACT, base + 9 * m.RULE_RESET[m.REFRESH] + 100 + rank, rank, 3, 3, expect=())
+    stamp = base + 10 * m.RULE_RESET[m.REFRESH]
+
     case.phase("core reset alone in mid-traffic")
     case.reg_write(m.ADDR_INTERVAL + m.TRCD, 30)
     case.reg_write(m.ADDR_COUNT + 5, 1234)
-    stamp = traffic_then_tail(51, 5000, 300)
+    stamp = traffic_then_tail(51, stamp, 300)
     case.core_reset(stamp, cycles=10, garbage=True)
     stamp = first_cycle_pair(stamp)
     case.reg_read(m.ADDR_INTERVAL + m.TRCD)
