@@ -243,6 +243,65 @@ foreach inst [$block getInsts] {
 }
 puts "eco_func: $split clock gates split"
 
+# Clock buffers with a stray sink
+# A leaf buffer of the tree can get one flop placed far from the rest: in
+# make signoff 8, clkbuf_3_0__f_host_clk drove nine flops beside it and the
+# register port's core-reset synchronizer 129 um south, where the placer had
+# put it by its D net, and its flops saw up to 169 ps at TT. A copy of such
+# a buffer, on the same input net, drives the flops more than 50 um from it,
+# from their centroid, so that no stage is added.
+set stray_distance [ord::microns_to_dbu 50.0]
+set copied 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] bx by
+    set worst 0.0
+    set far {}
+    set near 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $bx) + abs($y - $by) > $stray_distance} {
+            lappend far [list $x $y $iterm]
+        } else {
+            incr near
+        }
+    }
+    if {$worst <= 65.0 || ![llength $far] || !$near} continue
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_stray]
+    if {$copy eq "NULL"} {
+        error "eco_func: no copy of [$inst getName] made"
+    }
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set output [odb::dbNet_create $block [$net getName]_stray]
+    $output setSigType CLOCK
+    [$copy findITerm Y] connect $output
+    set sx 0
+    set sy 0
+    foreach sink $far {
+        lassign $sink x y iterm
+        $iterm disconnect
+        $iterm connect $output
+        incr sx $x
+        incr sy $y
+    }
+    set cx [expr {$sx / [llength $far]}]
+    set cy [expr {$sy / [llength $far]}]
+    $copy setLocation $cx $cy
+    $copy setPlacementStatus PLACED
+    puts [format "eco_func: %s, leaf slew %.1f ps at SS, %d of %d flops on %s at %.3f %.3f" [$inst getName] \
+        $worst [llength $far] [expr {[llength $far] + $near}] [$copy getName] [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+    incr copied
+}
+puts "eco_func: $copied clock buffers copied for stray flops"
+
 # Slew and capacitance
 # Liberty's 320 ps slew limit was broken at 537 pins with the sign-off
 # parasitics at SS, the flow's repair having judged by estimates. The clock
