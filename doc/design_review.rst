@@ -141,7 +141,9 @@ on the routed database, what the flow before it left. Reading its runs, the
 flow and the sign-off configuration gave the findings below. Each row names
 the cause, the fix and the stage that now carries it, and the run that shows
 the result. Figures are at SS unless noted; the run records give the
-before-and-after by class.
+before-and-after by class. IR-15 to IR-19 are faults of the RTL and of an
+own measurement found after make signoff 7. Each RTL fault has a bench case
+that fails on the RTL before its fix and passes after it.
 
 .. list-table::
    :header-rows: 1
@@ -259,5 +261,43 @@ before-and-after by class.
        finds no routing violation and LVS no short.
      - Open. Read so far: none of the router's shorts has both of its nets
        drawn at the marker in the written DEF (an own probe); the spacing
-       markers were not probed.
-     - ``runs/make-signoff-6.rst``
+       markers were not probed. The round of make signoff 8, on the repaired
+       RTL's layout, ended at 0.
+     - ``runs/make-signoff-6.rst``, ``runs/make-signoff-8.rst``
+   * - IR-15
+     - A reset acted only at the third clock edge after its pin fell: the pin
+       reached only the D input of a plain two-flop synchronizer, so
+       ``trig_flag``, ``trig_class``, ``rec_valid`` and ``reg_ack`` kept
+       running for two edges (records were taken after the fall), showed
+       their power-up contents, and a domain with a stopped clock was not
+       reset at all.
+     - Reset synchronizers of two DFFASRHQNx1 stages that the pin presets and
+       clears, port resets of their own for the trigger and record ports,
+       and port gates that hold the four outputs low from the fall (RTL).
+       The path from a pin through the stages' preset and clear arcs is not
+       timed, since the timer does not follow those arcs.
+     - bench run ``resets``
+   * - IR-16
+     - ``INTERVAL[25]`` reset to 12480 CK (7.8 us), where gram's MT40A1G8
+       tREFI of 7812.5 ns gives 12500 CK.
+     - 12500 in the RTL package, the model and the rule table.
+     - bench run ``registers``
+   * - IR-17
+     - A refresh deadline 2^31 CK or more behind the stamps read as ahead,
+       so a rank idle that long was never flagged.
+     - A passed and a wrapped bit per rank, updated from the last stamp of
+       every pair, read by rule 25 with its own compare (RTL).
+     - bench run ``refresh``
+   * - IR-18
+     - Steps between pairs that add up to 2^32 CK aliased an old bank entry
+       to fresh, because the ticks since an entry was written were one
+       modular difference over three steps.
+     - Saturated tick counts per step, summed for every span, forwarded
+       paths included (RTL).
+     - bench run ``ages``
+   * - IR-19
+     - The hold-buffer share counted only the resizer's buffers and left out
+       the load-pin buffers of the global-route repair.
+     - ``scripts/cell_report.tcl`` counts every step's hold buffers by name,
+       with a figure for each class.
+     - ``runs/make-signoff-8.rst``

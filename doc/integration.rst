@@ -7,8 +7,8 @@ timing models for the slow and fast corners, the netlist, SPEF, the
 constraints of both modes and the skew schedule. The top must be able to place
 the four copies against the budgets below without reopening the block.
 
-The database of record is the eco variant of ``make signoff 7``
-(``runs/make-signoff-7.rst``), and the views were written from it by
+The database of record is the eco variant of ``make signoff 8``
+(``runs/make-signoff-8.rst``), and the views were written from it by
 ``make views``. Every figure below comes from the sign-off run of record on
 eco (``signoff run -D variant=eco``, in the chain of ``make signoff``), from
 ``make measure`` on the routed database, or from the views, as each table
@@ -34,10 +34,10 @@ Outline, pins and layers
      - ``rec_*``, 66 pins from y = 83.53 to 91.40 um
    * - North edge, M5
      - ``reg_*``, ``reg_clk`` (x = 7.98 um), ``reg_rst_n``, 79 pins from
-       x = 7.98 to 100.62 um
+       x = 7.98 to 101.00 um
    * - South edge, M5
      - ``scan_*``, ``scan_clk`` (x = 7.98 um), 19 pins from x = 7.98 to
-       96.68 um
+       96.11 um
    * - Supply pins
      - ``VDD`` and ``VSS``, eleven M7 straps each, vertical, 0.544 um wide,
        from y = 1.07 to 173.89 um
@@ -116,62 +116,62 @@ and reg_clk.
      - Macro mean
    * - core_clk, func
      - SS
-     - 267.7
-     - 240.3
-     - 302.4
-     - 203.3
+     - 269.7
+     - 242.8
+     - 308.5
+     - 205.9
    * - core_clk, func
      - FF
-     - 171.0
-     - 152.4
-     - 196.9
-     - 125.8
+     - 172.2
+     - 152.9
+     - 203.4
+     - 127.5
    * - reg_clk, func
      - SS
-     - 119.1
-     - 117.7
-     - 121.1
+     - 201.2
+     - 191.0
+     - 232.2
      -
    * - reg_clk, func
      - FF
-     - 71.7
-     - 70.5
-     - 73.4
-     -
-   * - scan_clk to core domain, shift
-     - SS
-     - 292.7
-     - 265.3
-     - 327.4
-     - 228.3
-   * - scan_clk to core domain, shift
-     - FF
-     - 187.0
-     - 168.3
-     - 212.9
-     - 141.8
-   * - scan_clk to register domain, shift
-     - SS
-     - 258.5
-     - 257.2
-     - 260.6
-     -
-   * - scan_clk to register domain, shift
-     - FF
-     - 157.6
-     - 156.4
+     - 131.7
+     - 124.7
      - 159.3
+     -
+   * - scan_clk to core domain, shift
+     - SS
+     - 293.3
+     - 266.3
+     - 332.0
+     - 229.4
+   * - scan_clk to core domain, shift
+     - FF
+     - 187.5
+     - 168.3
+     - 218.7
+     - 142.8
+   * - scan_clk to register domain, shift
+     - SS
+     - 261.5
+     - 251.2
+     - 292.4
+     -
+   * - scan_clk to register domain, shift
+     - FF
+     - 179.3
+     - 172.3
+     - 206.9
      -
 
 Measured by ``scripts/clock_report.tcl`` with the flow's SPEF of eco. Every
-own clock target passes: insertion at most 327.4 ps (limit 350), skew
-outside the schedule 62.1 ps at SS in both modes (limit 80), capture and
-trigger port registers within 20.2 ps (limit 25). Sign-off measured 23.5 ps
+own clock target passes: insertion at most 332.0 ps (limit 350), skew
+outside the schedule 65.7 ps at SS in both modes (limit 80), capture and
+trigger port registers within 11.2 ps (limit 25). Sign-off measured 22.8 ps
 of core_clk port-register skew at SS (limit 55.6 ps). In shift mode the
-register domain is clocked 34 ps ahead of the core domain at SS; the hold of
-the crossing is met by the hold buffers that global route puts on the
-register-port inputs (shift-mode hold +3.2 ps at FF at sign-off, at a
-capture input; ``runs/route-2.rst``).
+register domain is clocked 32 ps ahead of the core domain at SS. The hold of
+the crossing is met by the hold buffers that the global-route stage puts on
+the core-side crossing registers in ``u_reg_core``. The worst shift-mode hold
+at sign-off is +4.8 ps at FF, on a scan path inside the register domain.
 
 The skew schedule is ``signoff/skew_schedule.csv``, and its offsets are derived
 in the plan (Clocks, scan and resets, Clock skew schedule). Only the ten macros
@@ -189,44 +189,44 @@ macros, each to be met within 15 ps at SS. The tree stage builds to them
      - Routed at FF
    * - ``u_bank_table.u_table_w0_r0_h0``
      - -60
-     - -68.8
-     - -48.6
+     - -67.9
+     - -48.0
    * - ``u_bank_table.u_table_w0_r0_h1``
      - -60
-     - -68.7
-     - -48.5
+     - -67.8
+     - -47.8
    * - ``u_bank_table.u_table_w0_r1_h0``
      - -60
-     - -65.1
-     - -45.7
+     - -64.3
+     - -45.1
    * - ``u_bank_table.u_table_w0_r1_h1``
      - -60
-     - -65.4
-     - -45.9
+     - -63.8
+     - -44.5
    * - ``u_bank_table.u_table_w1_r0_h0``
      - -60
-     - -69.3
-     - -48.9
+     - -69.1
+     - -48.6
    * - ``u_bank_table.u_table_w1_r0_h1``
      - -60
-     - -69.3
-     - -48.8
+     - -68.7
+     - -48.2
    * - ``u_bank_table.u_table_w1_r1_h0``
      - -60
      - -65.0
-     - -45.6
+     - -45.4
    * - ``u_bank_table.u_table_w1_r1_h1``
      - -60
-     - -65.2
-     - -45.6
+     - -66.2
+     - -46.4
    * - ``u_record_fifo.u_fifo0``
      - -50
-     - -53.4
-     - -37.0
+     - -52.0
+     - -35.6
    * - ``u_record_fifo.u_fifo1``
      - -50
-     - -53.6
-     - -37.3
+     - -53.9
+     - -37.5
 
 The offsets are the same in both modes, because the modes share the tree
 below the clock muxes. A top that balances its tree to the mean register
@@ -318,33 +318,33 @@ With ``scan_mode`` high both clock muxes select scan_clk and the internal
 resets are held off. With ``scan_en`` high every flop takes its scan input and
 every clock gate is open. scan_clk runs at 200 MHz. Each flop has only an
 inverted output, so a chain of odd length inverts. The chains below are those of
-``build/elmali_tcm/scan_chains.txt`` of ``make signoff 7``, and the scan shift
+``build/elmali_tcm/scan_chains.txt`` of ``make signoff 8``, and the scan shift
 simulation of ``make measure`` on the routed netlist passes on all eight.
 
-.. list-table:: Scan chains (9,014 flops)
+.. list-table:: Scan chains (9,049 flops)
    :header-rows: 1
 
    * - Chain
      - Domain
      - Flops
      - Inverts
-   * - 0
+   * - 0 to 5
      - core
-     - 1,274
+     - 1,280 each
      - no
-   * - 1 to 6
+   * - 6
      - core
-     - 1,275 each
+     - 1,281
      - yes
    * - 7
      - register
-     - 90
+     - 88
      - no
 
 Power
 -----
 
-The sign-off run of record on eco gives 84.5 mW for one copy on the workload
+The sign-off run of record on eco gives 85.1 mW for one copy on the workload
 run of the testbench (func mode, TT, core_clk at 1.112 ns), 63.0 mW of it in
 the ten macros. The macro figure is no real estimate. The kit's fakeregfile
 Liberty is a placeholder that gives each macro about 5.0 mW on the workload
@@ -360,15 +360,15 @@ left out.
      - One copy
      - Four copies
    * - Sign-off run of record on eco
-     - 84.5
-     - 338.2
+     - 85.1
+     - 340.4
    * - Of it, the ten macros
      - 63.0
      - 252.0
    * - Standard cells of that run plus the requirements' macro power
        (13.2 mW per copy), an estimate
-     - 34.8
-     - 139.0
+     - 35.3
+     - 141.3
 
 Power grid
 ----------
@@ -407,19 +407,18 @@ straps cross it at these heights in its own frame, whatever its orientation.
      - Run
    * - Kit placeholder Liberty plus the requirements' estimate (63.0 mW in
        the macros)
-     - 2.36% (16.5 mV, ``u_table_w1_r1_h0``)
-     - 2.47% (17.3 mV, ``u_table_w0_r1_h1``)
-     - 0.64% VDD, 0.53% VSS
+     - 2.35% (16.5 mV, ``u_table_w1_r1_h0``)
+     - 2.48% (17.4 mV, ``u_table_w0_r1_h1``)
+     - 0.65% VDD, 0.52% VSS
      - Sign-off run of record on eco
    * - Requirements' estimate alone (1.2 and 1.8 mW per macro)
-     - 0.89% (6.22 mV, ``clkbuf_macro_3``)
-     - 0.81% (5.67 mV, ``clkbuf_macro_3``)
-     - 2.11% VDD, 2.19% VSS
-     - ``make ir-design`` on eco (own PSM run, ``runs/ir-design-1.rst``)
+     - 0.74% (5.18 mV, ``clkbuf_macro_2``)
+     - 0.76% (5.29 mV, ``clkbuf_macro_3``)
+     - 2.26% VDD, 2.24% VSS
+     - ``make ir-design`` on eco (own PSM run, in ``make measure``)
 
-Both worst points of the first row lie at the table macros. On eco2 of make
-signoff 1, whose grid is the same, every standard cell stayed within 1.35% on
-VDD and 1.30% on VSS (voltage maps of its sign-off run; those of eco were not
-read), so the first row is set by the placeholder macro power. The share left to the chip is 3% less
-the block's drop on the same rail. The second row is the one that the chip
-grid should be designed against.
+Both worst points of the first row lie at the table macros. In the voltage
+maps of the same run every standard cell stays within 1.21% on VDD and 1.23%
+on VSS, so the first row is set by the placeholder macro power. The share left
+to the chip is 3% less the block's drop on the same rail. The second row is
+the one that the chip grid should be designed against.

@@ -249,9 +249,10 @@ our own measure them. Each was seen to fail once on a broken input.
        tree, the capture-to-trigger window, per mode and corner
      - a schedule row 20 ps off, a row that matches nothing
    * - ``scripts/cell_report.tcl``
-     - Hold-buffer share of cell area, SLVT share of instances, utilization,
-       outline
-     - a third of the RVT cells swapped to SLVT, a misnamed hold buffer
+     - Hold-buffer share of cell area (the hold buffers of every step, by
+       name), SLVT share of instances, utilization, outline
+     - a third of the RVT cells swapped to SLVT, a misnamed hold buffer, a
+       NAND2 named as a load-pin hold buffer (``hold_pin_99999``)
    * - ``scripts/scan_shift.sh``
      - A pattern shifted through every chain of the netlist and compared
      - one flop's scan enable tied low

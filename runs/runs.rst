@@ -300,3 +300,25 @@ macros.
      - 0 (drc, routing pass); router's own count 99
      - 9,783.7
      - 70,850
+   * - `make-signoff-8 <make-signoff-8.rst>`_ (base)
+     - 7f53194
+     - make signoff of the repaired RTL from a clean checkout, routed,
+       sign-off run (lock compared); failed clock-pin slew and 11 slew pins
+     - +4.8 (sign-off)
+     - 0
+     - +6.7 FF shift, +6.7 FF func (sign-off)
+     - 0
+     - 0 (drc, routing pass)
+     - 
+     - 
+   * - `make-signoff-8 <make-signoff-8.rst>`_ (eco)
+     - same
+     - ECO round with the stray-leaf step of f4207f3 (17 instances, 28 nets),
+       run of record; failed only the comparison with make signoff 7's views
+     - +4.8 (sign-off)
+     - 0
+     - +4.8 FF shift, +4.8 FF func (sign-off)
+     - 0
+     - 0 (drc, routing pass); router's own count 0
+     - 9,833.4
+     - 70,908
