@@ -9,55 +9,51 @@ valid/ready stream. It is one flat ASAP7 block with ten fakeregfile macros
 (eight for the two-write, two-read bank table and two for the record FIFOs),
 built for 900 MHz at the SS corner. The analyzer places four copies.
 
-![Routed layout, eco variant of make signoff 7](runs/layout.png)
+![Routed layout, eco variant of make signoff 8](runs/layout.png)
 
-**Status: signed off by `signoff` (SIGNOFF PASS) in one uninterrupted
-`make signoff` from a clean checkout (make signoff 7, commit f20127c), on
-its eco variant, in both modes at SS, TT and FF with the lock compared, and
+**Status: signed off by `signoff` (SIGNOFF PASS) on make signoff 8's eco
+variant, the layout of the repaired RTL (commit 7f53194), in both modes at
+SS, TT and FF with the lock compared and the committed views equal, and
 every own target passes on the same database.**
 
-Make signoff 7 (`runs/make-signoff-7.rst`) ran `make signoff
-NUM_CORES=12` in a fresh clone of commit f20127c, start to end in one
-invocation with nothing else routing beside it: synthesis, floorplan,
-placement, the tree, global route (which now repairs the scan_en tree and
-shift-mode hold before detailed routing), detailed route (0 violations),
-finish, the sign-off of the routed base, one ECO round, the sign-off run of
-record on its `eco` variant, the four-copy check and `make measure`. The
-routed base met setup and hold at every corner in both modes (+13.8 ps
-setup at SS, +3.4 ps shift-mode hold at FF) and failed only 13 pins over
-the slew limit at SS on four logic nets (worst 341.8 ps against 320): the
-two classes that make signoff 4's ECO had to repair, the scan_en branches
-and shift-mode hold at the register port, are fixed before routing
-(`runs/route-2.rst`; `doc/design_review.rst`, IR-5 and IR-12). The ECO
-round repaired the 13 pins and nothing that sign-off had passed (15
-instances changed, 28 nets rerouted, against 155 and 286 in make signoff
-4), and its variant passed: `SIGNOFF PASS elmali_tcm: 29 passed; not
-applicable: frozen, antenna, levels, faults, record` (the lock compared, the
-committed views equal to the ones rebuilt).
-Make signoff 6 (`runs/make-signoff-6.rst`) is the same flow's run that led
-there: its first ECO round repaired shift-mode hold that sign-off had passed
-(the ECO's own reading was 8 ps low), which the ECO step no longer does
-(commit bb12117); its second round gave the views committed in f20127c.
+The RTL of commit 7f53194 repairs four faults found after make signoff 7,
+each with a bench case that fails before the repair (`doc/design_review.rst`,
+IR-15 to IR-18): a reset now asserts at the fall of its pin, with
+`trig_flag`, `trig_class`, `rec_valid` and `reg_ack` low from then on, also
+with a stopped clock; tREFI resets to 12500 CK; a refresh deadline stays
+passed however long a rank is idle; and steps that add up to 2^32 CK no
+longer make an old bank entry fresh. The hold-buffer share now counts the
+hold buffers of every step (IR-19), and the interface specification settles
+ten cases that it had left open.
 
-Open (`doc/design_review.rst`, IR-14): the ECO's detailed route ends above
-zero violations of its own count (99 in make signoff 6's second round),
-where sign-off's routing check finds none and LVS no short; none of the
-router's shorts has both nets drawn in the written DEF, and its spacing
-markers were not probed. Each ECO round also stops once on DRT-1231 at one
-flop's SE pin (`u_rank_state.s2_valid[1]`) and routes that net again. CI
-(`.ci/run`, which calls `make ci`) passed in a fresh clone of 948af6e (the
-commit that brought make signoff 7's record; later commits change only this
-README) with an empty environment, in 13 minutes at 8 threads, beside the
-release run below.
+Make signoff 8 (`runs/make-signoff-8.rst`) laid the repaired RTL out from
+synthesis in the outline fixed at RTL freeze, with `make signoff
+NUM_CORES=12` in a fresh clone of 7f53194 beside the lock. Its routed base
+met setup and hold at every corner in both modes (+4.8 ps setup at SS,
++6.7 ps hold at FF) and failed 11 logic pins over the slew limit at SS and
+clock-pin slew at TT on one reg_clk leaf (168.9 ps against 60), whose
+register-port synchronizer had been placed 129 um from the rest of the leaf.
+The ECO had no step for the second, so that invocation was stopped by hand,
+commit f4207f3 added one (a copy of the leaf buffer drives the stray flop),
+and `make signoff` ran on in the same build: one ECO round (17 instances, 28
+nets rerouted, 0 router violations) gave the eco variant, which passed every
+check but the comparison with make signoff 7's views. Its views were
+committed in a0d4a4d, and `make signoff NUM_CORES=12` once more in the
+same build, after pulling a0d4a4d, repeated the same ECO round and ended
+with exit 0: `SIGNOFF PASS elmali_tcm: 29 passed; not applicable: frozen,
+antenna, levels, faults, record` (lock compared, the three committed views
+equal to the ones just built), with every figure of the eco variant and of
+`make measure` equal to the second invocation's.
 
-The release run on make signoff 7's eco variant, from a checkout of 948af6e
-with `build/` linked to that run's build folder,
-
-    signoff run signoff/elmali_tcm.toml -D variant=eco --release --out build/signoff/release -j 6
-
-ended `SIGNOFF PASS elmali_tcm: 30 passed; not applicable: frozen, antenna,
-levels, faults` (lock 2 of 2, rebuilt 3 of 3 views, record 19 of 19 figures
-within 2% of `runs/signoff.csv`), in 16 minutes.
+Open: no single invocation of `make signoff` ran from a clean checkout to
+the verdict of record this time (above); the path from a reset pin through
+the synchronizer stages' preset and clear arcs to the gated outputs is not
+timed, because the timer does not follow those arcs (IR-15); setup margin is
++4.8 ps at SS on the rank state's deadline loop and hold +4.8 ps at FF on a
+register-port scan path. The ECO router's own count (IR-14) ended at 0 in
+make signoff 8. CI (`.ci/run`, which calls `make ci`) passed in a fresh
+clone of f4207f3 with an empty environment (about 10 minutes at 8 threads,
+beside the make signoff run).
 
 ## Release 1.0
 
@@ -65,12 +61,13 @@ Release 1.0 is make signoff 4's `eco` variant (`runs/make-signoff-4.rst`),
 built by the flow of commit 255a39c from RTL d816e3f; the tag `v1.0` marks
 commit 81d00a2, whose release run ended `SIGNOFF PASS elmali_tcm: 30 passed;
 not applicable: frozen, antenna, levels, faults`. Its views are those of
-that tag. The views in `views/` are now make signoff 7's eco variant
-(below), from the same RTL.
+that tag. That RTL has the four faults that 7f53194 repairs (IR-15 to
+IR-18). The views in `views/` are now make signoff 8's eco variant, from the
+repaired RTL.
 
 Hand-off views of the block of record: `views/elmali_tcm.lef` (abstract,
-47,192 bytes), `views/elmali_tcm_slow.lib` and `views/elmali_tcm_fast.lib`
-(timing models at SS and FF, 217,079 and 216,568 bytes), committed; the GDS,
+47,194 bytes), `views/elmali_tcm_slow.lib` and `views/elmali_tcm_fast.lib`
+(timing models at SS and FF, 216,990 and 216,400 bytes), committed; the GDS,
 netlist, SPEF of SS, TT and FF, constraints of both modes and skew schedule
 are rebuilt into `build/elmali_tcm/views` by `make signoff` (or, on a routed
 build, `make views` and the chain's SPEF copy). `make four-copy` checks
@@ -80,41 +77,41 @@ them in a trial chip of four copies.
 
 Sign-off items are judged by `signoff run` (SS, TT and FF, modes `func` and
 `shift`); the rest by the own scripts named. Every figure is from make
-signoff 7 (`runs/make-signoff-7.rst`; one invocation of `make signoff` on a
-clean clone of commit f20127c, RTL d816e3f): the sign-off run of record on
-the `eco` variant (`signoff run -D
-variant=eco --record` in `scripts/signoff_chain.sh`, `runs/signoff.csv`), and
-`make measure` and `make four-copy` on the same database, run by the chain.
+signoff 8 (`runs/make-signoff-8.rst`; RTL 7f53194, flow f4207f3, views
+a0d4a4d): the sign-off run of record on the `eco` variant (`signoff run -D
+variant=eco --record` in `scripts/signoff_chain.sh`, `runs/signoff.csv`),
+and `make measure` and `make four-copy` on the same database, run by the
+chain.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 2 commands per cycle | 2 | sign-off bench |
 | Trigger latency, fixed | at most 8 cycles, spread 0 | 6 cycles, spread 0 | sign-off bench |
-| Function: bench, coverage, mutants, gate-level simulation, equivalence | pass | pass; lines 98.8%, branches 97.8%, mutants 96.7% and control mutants 95.0% (survivors in `doc/verification.rst`) | sign-off run of record |
-| Setup, func, SS / TT / FF | slack at least 0 | +13.8 / +155.2 / +206.4 ps | same |
-| Hold, func, SS / TT / FF | slack at least 0 | +27.8 / +15.6 / +5.2 ps | same |
-| Setup, shift, SS / TT / FF | slack at least 0 | +2512.5 / +2655.0 / +2731.9 ps | same |
-| Hold, shift, SS / TT / FF | slack at least 0 | +24.3 / +13.7 / +3.2 ps (worst at the capture input `cap_stamp0[10]`) | same |
-| Clock-pin slew at TT | at most 60 ps | 33.7 ps | same |
-| Slew, capacitance | Liberty's limits | 0 pins over at any corner; worst slew 296.4 ps at SS (`clkgate_clone_60/SE`, limit 320), worst load 16.29 fF (limit 23.04) | same |
-| Port-register skew | sign-off's per-clock limits | core_clk 23.5 ps at SS (limit 55.6), scan_clk 35.2 ps (limit 250) | same |
-| DRC, LVS, routing | clean | DRC 0 markers in 258 rules (44 of 216 windows; 23,260 markers of the rules that stock blocks break are not judged); LVS 0 of 71,081 nets open, 0 shorts, 0 of 298 ports unlabelled; routing 0 violations, 0 opens; the kit has no antenna rules | same |
-| Static IR drop | at most 3% per rail | 2.36% VDD, 2.47% VSS, at table macros whose power in the run is about five times the requirements' estimate | same |
-| Grid design figure | at most 1.5% per rail at the requirements' macro powers | 0.89% VDD, 0.81% VSS (6.22 and 5.67 mV, at `clkbuf_macro_3`) | `make ir-design` (`scripts/ir_design.tcl`) on the same database |
-| Power | reported | 84.5 mW on the workload at TT, 63.0 mW of it in the ten macros (kit placeholder Liberty plus the requirements' estimate) | sign-off run of record |
+| Function: bench, coverage, mutants, gate-level simulation, equivalence | pass | pass; lines 99.0%, branches 97.9%, mutants 96.7% and control mutants 95.0% (survivors in `doc/verification.rst`) | sign-off run of record |
+| Setup, func, SS / TT / FF | slack at least 0 | +4.8 / +210.8 / +245.1 ps (worst in the rank state's deadline loop) | same |
+| Hold, func, SS / TT / FF | slack at least 0 | +27.7 / +14.6 / +4.8 ps | same |
+| Setup, shift, SS / TT / FF | slack at least 0 | +2539.4 / +2663.2 / +2733.4 ps | same |
+| Hold, shift, SS / TT / FF | slack at least 0 | +27.7 / +14.6 / +4.8 ps (worst on the scan path `access_wdata[26]` to `access_wdata[25]`) | same |
+| Clock-pin slew at TT | at most 60 ps | 31.2 ps | same |
+| Slew, capacitance | Liberty's limits | 0 pins over at any corner; worst slew 286.6 ps at SS (`_087398_/A1`, limit 320), worst load 17.15 fF (limit 23.04) | same |
+| Port-register skew | sign-off's per-clock limits | core_clk 22.8 ps at SS (limit 55.6), reg_clk 30.9 ps (limit 500), scan_clk 41.7 ps (limit 250) | same |
+| DRC, LVS, routing | clean | DRC 0 markers in 258 rules (44 of 216 windows; 23,618 markers of the 16 rules that stock blocks break are not judged); LVS 0 of 71,104 nets open, 0 shorts, 0 of 298 ports unlabelled; routing 0 violations, 0 opens; the kit has no antenna rules | same |
+| Static IR drop | at most 3% per rail | 2.35% VDD, 2.48% VSS, at table macros whose power in the run is about five times the requirements' estimate | same |
+| Grid design figure | at most 1.5% per rail at the requirements' macro powers | 0.74% VDD, 0.76% VSS (5.18 and 5.29 mV) | `make ir-design` (`scripts/ir_design.tcl`) on the same database |
+| Power | reported | 85.1 mW on the workload at TT (kit placeholder Liberty of the macros plus the requirements' estimate) | sign-off run of record |
 | Outline | die 20,410 to 20,420 um2, aspect 1.49 to 1.51 | 20416.8 um2, aspect 1.4993 | same (goals) |
-| Insertion delay | at most 350 ps | 302.4 ps func, 327.4 ps shift (SS); 196.9 and 212.9 at FF | `scripts/clock_report.tcl` (`make measure`), flow SPEF |
-| Skew outside the schedule | at most 80 ps | 62.1 ps (SS, both modes) | same |
-| Designed skew schedule | offsets at most 150 ps, each with a reason; routed tree within 15 ps | table macros (-60): -65.0 to -69.3; FIFO macros (-50): -53.4 and -53.6 (SS, both modes); the two halves of each table within 0.3 | same |
-| Capture and trigger port registers | within 25 ps | 20.2 ps (SS) | same |
-| Hold buffers | under 8% of cell area | 0.49% (655 cells) | `scripts/cell_report.tcl` |
-| SLVT | at most 28% of instances | 16.98% | same |
-| Starting utilization | 54% | 54.01% at the floorplan; 62.18% routed | `scripts/check_floorplan.tcl`, `scripts/cell_report.tcl` |
-| Instances | about 65,000 planned (ceiling 96,000) | 65,448 synthesized, 70,850 standard cells routed | sign-off `size`, `scripts/cell_report.tcl` |
+| Insertion delay | at most 350 ps | 308.5 ps func, 332.0 ps shift (SS); 203.4 and 218.7 at FF | `scripts/clock_report.tcl` (`make measure`), flow SPEF |
+| Skew outside the schedule | at most 80 ps | 65.7 ps (SS, both modes) | same |
+| Designed skew schedule | offsets at most 150 ps, each with a reason; routed tree within 15 ps | table macros (-60): -63.8 to -69.1; FIFO macros (-50): -52.0 and -53.9 (SS, both modes) | same |
+| Capture and trigger port registers | within 25 ps | 11.2 ps (SS) | same |
+| Hold buffers | under 8% of cell area | 0.62% (836 cells: 783 of hold repair, 53 load-pin buffers of the global-route repair) | `scripts/cell_report.tcl` |
+| SLVT | at most 28% of instances | 16.58% | same |
+| Starting utilization | 54% | 54.19% at the floorplan in the fixed outline; 62.43% routed | `scripts/check_floorplan.tcl`, `scripts/cell_report.tcl` |
+| Instances | about 65,000 planned (ceiling 96,000) | 65,444 synthesized, 70,908 standard cells routed | sign-off `size`, `scripts/cell_report.tcl` |
 | Routing layers | M1 to M7 | M2 to M7 | `flow/config.mk`, sign-off routing |
 | Four-state reset | no control output unknown after reset | passes on the RTL and on the routed netlist (243 cycles) | `make xreset`, `make xreset-netlist` |
-| Scan shift | every chain loads and unloads | 8 chains (9,014 flops; 1,274, six of 1,275, and 90) pass on the routed netlist | `scripts/scan_shift.sh` |
-| Four copies from the views | legal, supplies on straps, port budgets met at SS and FF, model arcs equal to the block's | pass; worst port slack 28.4 ps setup (trigger, SS) and 15.4 ps hold (register inputs, FF) with the block's arcs; 259 fast-model arcs within 0.001 ps | `make four-copy` |
+| Scan shift | every chain loads and unloads | 8 chains (9,049 flops) pass on the routed netlist; the eight reset synchronizer stages are the only flops off the chains | `scripts/scan_shift.sh` |
+| Four copies from the views | legal, supplies on straps, port budgets met at SS and FF, model arcs equal to the block's | pass; worst port slack 10.9 ps setup (trigger outputs, SS) and 12.2 ps hold (capture inputs, FF) with the block's arcs; 259 model arcs compared at each corner | `make four-copy` |
 
 Open items stand in `signoff/pending`; it is empty at this commit, since
 nothing fails on the variant of record. STAMP_WIDTH is 12, the narrowest the
@@ -124,13 +121,15 @@ block of record, drawn by `scripts/layout_picture.py` from its DEF.
 
 ## RTL freeze
 
-The RTL was frozen at commit d816e3f (the last change to `rtl/`). The runs
-after it called for no RTL change: the repeat offenders of the flow's timing
-(the rank state's `s2_stamp` to `due`, and `check_stamp` into the checkers)
-closed in the flow. From here on an RTL change needs a reason from a report,
-a review or a failing test, and is recorded in `runs/` with its cause. The
-outline is fixed with it: core 114.534 x 172.800 um, die 116.694 x 174.960 um
-(20,417 um2, aspect 1.4993), 54.01% utilization at the floorplan
+The RTL was frozen at commit d816e3f. An RTL change since then needs a
+reason from a report, a review or a failing test, and is recorded in `runs/`
+with its cause. Commit 7f53194 is the one such change: four faults (reset
+assertion, the tREFI reset value, refresh deadlines after a long idle, bank
+ages across 2^32 stamp walks; `doc/design_review.rst`, IR-15 to IR-18), each
+with a bench case that fails before it. The outline is fixed with the
+freeze: core 114.534 x 172.800 um, die 116.694 x 174.960 um (20,417 um2,
+aspect 1.4993), and the floorplan takes it as it is, so the repaired RTL
+moved the utilization at the floorplan from 54.01% to 54.19%
 (`doc/plan.rst`, Floorplan).
 
 ## Hand-off views
@@ -181,11 +180,11 @@ project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
 | `make cts`, `make grt`, `make route`, `make finish` | The back-end stages; each keeps its database in `build/elmali_tcm/results` |
 | `make xreset` | The four-state reset simulation of the RTL |
 | `make measure` | Own checks on the routed database: clock report in both modes, cell shares and outline, scan shift, four-state reset of the netlist |
-| `make eco` | Timing ECO on a routed database with the sign-off parasitics (`ECO_FROM`, `ECO_VARIANT`, `ECO_SPEF_DIR`): clock gates, slew (driver swaps and net splits), setup and hold where sign-off fails them, hold in shift mode where sign-off fails it (`ECO_FAILED`, the failed items of that run), then one incremental route, the final report and GDS of the new variant |
+| `make eco` | Timing ECO on a routed database with the sign-off parasitics (`ECO_FROM`, `ECO_VARIANT`, `ECO_SPEF_DIR`): clock gates, clock buffers with a stray flop, slew (driver swaps and net splits), setup and hold where sign-off fails them, hold in shift mode where sign-off fails it (`ECO_FAILED`, the failed items of that run), then one incremental route, the final report and GDS of the new variant |
 | `make views` | Hand-off views of the variant of record in `build/elmali_tcm/views`: Liberty for each corner in a session of its own, abstract LEF, netlist, SDC, skew schedule and GDS (the chain adds the SPEF of each corner) |
 | `make four-copy` | Four copies of the views in a trial chip: legality, supply pins on the chip's M8 straps, port budgets at SS and FF through the models, and the model's arcs against the routed block |
 | `make ir-design` | Static IR drop at the requirements' macro powers (part of `make measure`) |
-| `make signoff` | Every stage from a clean checkout, then `scripts/signoff_chain.sh`: the sign-off run of each variant (after its views), an ECO round on what it failed, until a variant passes, a round changes nothing, a variant fails only the comparison with the committed views, or four rounds have run; then the four-copy check and `make measure` on the variant of record (make signoff 7 took 2 h 3 min at `NUM_CORES=12`, earlier ones up to 4 hours; a detailed route needs about 27 GB, so run nothing else that routes beside it) |
+| `make signoff` | Every stage from a clean checkout, then `scripts/signoff_chain.sh`: the sign-off run of each variant (after its views), an ECO round on what it failed, until a variant passes, a round changes nothing, a variant fails only the comparison with the committed views, or four rounds have run; then the four-copy check and `make measure` on the variant of record (make signoff 7 took 2 h 3 min at `NUM_CORES=12`; the flow alone about 60 min; a detailed route needs about 27 GB, so run nothing else that routes beside it). On a routed build it starts again at the base's sign-off, since the finish target merges the GDS anew |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from
 committed files by `make signoff`.
