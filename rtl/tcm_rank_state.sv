@@ -216,17 +216,28 @@ module tcm_rank_state
   end
 
   // Ticks of the next pair, counted a cycle early
+  // Slot 1's span is the saturated sum of its two steps. Either step may be
+  // nearly 2^31 CK, so one difference across both can wrap to a young age.
+  logic [1:0] lead_ticks;
+  logic [1:0] pair_distance;
+  logic [1:0] lone_ticks;
+  logic [1:0] second_ticks;
   logic [1:0] ticks_next;
   logic [1:0] first_age_next;
+
+  assign lead_ticks = distance(stamp[0][31:W-2], epoch_next);
+  assign pair_distance = distance(stamp[1][31:W-2], stamp[0][31:W-2]);
+  assign lone_ticks = distance(stamp[1][31:W-2], epoch_next);
+  assign second_ticks = valid[0] ? age_sum(lead_ticks, pair_distance) : lone_ticks;
 
   always_comb begin
     ticks_next = 2'd0;
     first_age_next = 2'd0;
     if (valid[1]) begin
-      ticks_next = distance(stamp[1][31:W-2], epoch_next);
-      first_age_next = distance(stamp[1][31:W-2], stamp[0][31:W-2]);
+      ticks_next = second_ticks;
+      first_age_next = pair_distance;
     end else if (valid[0]) begin
-      ticks_next = distance(stamp[0][31:W-2], epoch_next);
+      ticks_next = lead_ticks;
     end
   end
 
@@ -248,21 +259,27 @@ module tcm_rank_state
   end
 
   // Slot 1 nearly 2^31 CK or more after the last stamp before the pair
+  // The advance is the unwrapped sum of the steps to slot 0 and on to slot 1,
+  // which together may reach 2^32 CK.
+  logic [31:0] lead_advance;
+  logic [31:0] pair_advance;
+  logic [31:0] lone_advance;
   logic [31:0] second_advance;
   logic        second_far;
 
-  assign second_advance = fast_sum(32'(stamp[1][31:W-2]), ~32'(epoch_next), 1'b1);
+  assign lead_advance = fast_sum(32'(stamp[0][31:W-2]), ~32'(epoch_next), 1'b1);
+  assign pair_advance = fast_sum(32'(stamp[1][31:W-2]), ~32'(stamp[0][31:W-2]), 1'b1);
+  assign lone_advance = fast_sum(32'(stamp[1][31:W-2]), ~32'(epoch_next), 1'b1);
+  assign second_advance = valid[0] ? fast_sum(32'(lead_advance[EW-1:0]), 32'(pair_advance[EW-1:0]), 1'b0)
+                                   : 32'(lone_advance[EW-1:0]);
 
   always_ff @(posedge clk) begin
-    second_far <= valid[1] && (second_advance[EW-1] || (&second_advance[EW-2:1]));
+    second_far <= valid[1] && ((|second_advance[EW:EW-1]) || (&second_advance[EW-2:1]));
   end
 
   // Rank, bank-group and field decode of the next pair
   logic [SLOTS-1:0][RANKS-1:0] hit_next;
   logic [SLOTS-1:0][1:0]       half_hit_next;
-  logic [1:0]                  pair_distance;
-
-  assign pair_distance = distance(stamp[1][31:W-2], stamp[0][31:W-2]);
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -352,11 +369,12 @@ module tcm_rank_state
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      s2_ticks[s] <= distance(stamp[s][31:W-2], epoch_next);
       plus9[s] <= stamp[s] + interval9;
       plus16[s] <= stamp[s] + interval16;
       plus17[s] <= stamp[s] + interval17;
     end
+    s2_ticks[0] <= lead_ticks;
+    s2_ticks[1] <= second_ticks;
     first_plus10 <= stamp[0] + interval10;
     double_step_limit <= first_margin[31] ? first_plus18 : second_plus17;
     double_step_bound <= first_margin[31] ? first_plus16 : second_plus15;
