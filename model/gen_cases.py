@@ -913,6 +913,184 @@ def field_probe(case, stamp, kind, rank, tick, position, elapsed, expect, others
     return probe_at + 700
 
 
+# Rank and bank-group fields read across a pair that spans nearly 2^32 CK:
+# field, rule, earlier commands (offset, code, bank group, bank), later
+# command (code, bank group, bank) and its distance past the first earlier
+# command modulo 2^32. The last two read the bank table and serve as controls.
+SPAN_KINDS = [
+    ("last ACT", m.TRRD_S, [(0, ACT, 0, 0)], (ACT, 1, 0), 2),
+    ("ACT of the bank group", m.TRRD_L, [(0, ACT, 2, 0)], (ACT, 2, 3), 7),
+    ("fourth ACT", m.TFAW, [(0, ACT, 0, 0), (4, ACT, 1, 1), (8, ACT, 2, 2), (12, ACT, 3, 3)],
+     (ACT, 0, 2), 30),
+    ("WR", m.TWTR_S, [(0, WR, 0, 1)], (RD, 3, 1), 10),
+    ("WR of the bank group", m.TWTR_L, [(0, WR, 1, 2)], (RD, 1, 0), 28),
+    ("RD", m.RD_WR, [(0, RD, 3, 0)], (WR, 0, 2), 9),
+    ("column", m.TCCD_S, [(0, RD, 0, 3)], (RD, 2, 1), 3),
+    ("column of the bank group", m.TCCD_L, [(0, WR, 2, 0)], (WR, 2, 1), 6),
+    ("REF", m.TRFC, [(0, REF, 0, 0)], (ACT, 1, 1), 100),
+    ("ZQCL", m.TZQOPER, [(0, ZQCL, 0, 0)], (ACT, 2, 2), 200),
+    ("ZQCS", m.TZQCS, [(0, ZQCS, 0, 0)], (PRE, 1, 3), 60),
+    ("MRS", m.TMOD, [(0, MRS, 0, 0)], (ACT, 3, 3), 10),
+    ("MRS to MRS", m.TMRD, [(0, MRS, 0, 0)], (MRS, 0, 0), 5),
+    ("PREA", m.TRP, [(0, PREA, 0, 0)], (ACT, 1, 2), 15),
+    ("ACT of the bank", m.TRCD, [(0, ACT, 1, 1)], (RD, 1, 1), 10),
+    ("ACT of the bank, closed", m.TRAS, [(0, ACT, 2, 2)], (PRE, 2, 2), 30),
+]
+# Low 16 bits of the first stamp of a span probe. The positions lie 0x80 to
+# 0x2C0 CK past a multiple of 1024, so that the commands of a probe near its
+# first stamp, taken modulo 2^32, share one tick at every width. The offsets
+# reach the edges of the ticks.
+SPAN_POSITIONS = [0x0200, 0x0080, 0x1940, 0x2D84, 0x3D20, 0x6100, 0xB2C0, 0xFC9C, 0x7DF0]
+SPAN_OFFSETS = [0x0200, 0x0000, 0x03FE, 0x0FFF, 0x1FF0, 0x3FFE, 0x7FFF, 0xBFFD, 0xFFF8]
+WIDE_STEP = (1 << 31) - 1
+
+
+def newest_stamp(state):
+    values = [state.column, state.read, state.write, state.read_auto, state.write_auto,
+              state.refresh, state.precharge, state.precharge_all, state.zq_short,
+              state.zq_long, state.mode_register, *state.acts]
+    values += [value for group in state.groups for value in (group.act, group.column, group.write)]
+    values += [value for bank in state.banks for value in vars(bank).values()]
+    return max((value for value in values if value is not None), default=None)
+
+
+def span_start(case, target):
+    """Move at least 2^20 CK on to a stamp equal to target modulo 2^32."""
+    if len(case.records) - case.drained_at > 48:
+        case.drain()
+    now = case.model.time
+    first = now + (1 << 20) + ((target - now - (1 << 20)) & m.MASK32)
+    advance(case, now, first - 0x2000)
+    return first
+
+
+def span_pairs(case, pairs, expect):
+    """Pairs of (stamp, word) in consecutive cycles, all legal but the last."""
+    ranks = set()
+    for items in pairs:
+        for item in items:
+            if item is not None and m.decode(item[1]) is not None:
+                ranks.update(m.decode(item[1]).ranks)
+    first = min(item[0] for items in pairs for item in items if item is not None)
+    for rank in ranks:
+        state = case.model.ranks[rank]
+        newest = newest_stamp(state)
+        assert not state.armed and (newest is None or first - newest > 4 * TICKS[-1]), rank
+
+    last = case.model.time
+    for index, items in enumerate(pairs):
+        for item in items:
+            if item is not None:
+                assert 0 < item[0] - last < 1 << 31, f"step of {item[0] - last:#x} CK"
+                last = item[0]
+        wanted = expect if index == len(pairs) - 1 else ((), ())
+        slots = [None if item is None else (item[1], item[0] & m.MASK32) for item in items]
+        result = case.pair(*slots, expect=wanted)
+    assert case.model.time == last
+    return result
+
+
+def span_filler(number, rank, stamp):
+    """A command to another rank, a NOP or a deselect."""
+    kind = number % 5
+    if kind == 0:
+        return stamp, encode(ACT, rank, number % 4, 3 - number % 4)
+    if kind == 1:
+        return stamp, encode(PRE, rank, 3, number % 4)
+    if kind == 2:
+        return stamp, encode(ZQCS, rank)
+    if kind == 3:
+        return stamp, encode(m.NOP, rank)
+    return stamp, m.deselect(number)
+
+
+def span_age_probe(case, target, kind, rank, fillers, next_pair, spares, number):
+    """Earlier commands, then the later one 2^32 + distance CK after the first of them.
+
+    With next_pair clear the later command sits in slot 1 of the pair whose
+    two steps are the wide ones. Otherwise it opens the pair after it.
+    """
+    name, rule, setup, later, distance = kind
+    first = span_start(case, target)
+    items = [(first + offset, encode(code, rank, group, bank))
+             for offset, code, group, bank in setup]
+    later_word = encode(later[0], rank, *later[1:])
+    later_item = (first + (1 << 32) + distance, later_word)
+    expect = {m.REFRESH} if any(code == REF for _, code, *_ in setup) else set()
+    spare_first, spare_second = spares
+
+    # Positive control: the same commands within one tick break the rule
+    trial = copy.deepcopy(case.model)
+    for stamp, word in items:
+        trial.process_pair(1, [word, 0], [stamp & m.MASK32, 0])
+    if rule not in trial.peek(later_word, (first + distance) & m.MASK32):
+        raise AssertionError(f"{case.name}: {name} at {distance} CK does not break its rule")
+
+    if next_pair:
+        if number % 2:
+            items.insert(0, span_filler(number, fillers[0], first - 3))
+        middle = items[-1][0] + WIDE_STEP - spare_first
+        wide = (span_filler(number + 1, fillers[1], middle),
+                span_filler(number + 2, fillers[2], middle + WIDE_STEP - spare_second))
+        trailing = span_filler(number, fillers[1], later_item[0] + 1) if number % 3 else None
+        pairs = [items[index:index + 2] for index in range(0, len(items), 2)]
+        pairs += [wide, (later_item, trailing)]
+        result = span_pairs(case, pairs, (expect, None if trailing is None else ())).slots[0]
+    else:
+        items.append(span_filler(number, fillers[0],
+                                 first + distance + 2 + spare_first + spare_second))
+        middle = items[-1][0] + WIDE_STEP - spare_first
+        pairs = [items[index:index + 2] for index in range(0, len(items), 2)]
+        pairs.append((span_filler(number + 1, fillers[1], middle), later_item))
+        result = span_pairs(case, pairs, ((), expect)).slots[1]
+
+    if expect:
+        assert (result.record.rule, result.record.measured) == (m.REFRESH, m.MEASURE_MAX)
+    else:
+        assert result.record is None and case.recent[-1] == 0
+
+
+def span_refresh_probe(case, target, rank, fillers, back, late, number, both=False):
+    """REF, then a command to its rank 2^32 - back CK later, or late CK past 2^32.
+
+    With late given, the two wide steps end back CK short of 2^32 after the
+    REF, and the command to the rank opens the following pair.
+    """
+    first = span_start(case, target)
+    cs_n = 0 if both else None
+    code = ZQCS if both else ACT
+    group, bank = 1 + number % 3, (1 + number) % 4
+    refresh = (first, encode(REF, rank, cs_n=cs_n))
+    beside = span_filler(number, fillers[0], first + 7) if number % 4 == 3 else None
+    pairs = [(refresh, beside)]
+
+    # Two steps of up to 2^31 - 1 CK from the last stamp before the wide pair
+    start = beside[0] if beside else first
+    end = first + (1 << 32) - back
+    middle = start + WIDE_STEP - (2 * WIDE_STEP - (end - start)) // 2
+    if late is None:
+        pairs.append((span_filler(number, fillers[1], middle),
+                      (end, encode(code, rank, group, bank, cs_n=cs_n))))
+        result = span_pairs(case, pairs, ((), {m.REFRESH})).slots[1]
+        trigger = 0x80 | 1 << 5 | m.REFRESH
+    else:
+        pairs.append((span_filler(number, fillers[1], middle),
+                      span_filler(number + 1, fillers[2], end)))
+        pairs.append(((first + (1 << 32) + late, encode(code, rank, group, bank, cs_n=cs_n)),
+                      None))
+        result = span_pairs(case, pairs, ({m.REFRESH}, None)).slots[0]
+        trigger = 0x80 | m.REFRESH
+    assert (result.record.rule, result.record.rank, result.record.measured) == (
+        m.REFRESH, rank, m.MEASURE_MAX)
+    assert case.recent[-1] == trigger
+
+
+def span_fillers(number, excluded):
+    """Three ranks for the other commands of a probe, never rank 7."""
+    pool = [rank for rank in range(7) if rank not in excluded]
+    return [pool[(number + step) % len(pool)] for step in (0, 2, 4)]
+
+
 def build_ages():
     case = Case("ages", "Entry ages, the too-old limit and the stamp wrap")
     start(case)
@@ -1068,6 +1246,69 @@ def build_ages():
                     min(expect), extra)
             case.idle(8)
             stamp += total + 1000
+
+    # Two steps of nearly 2^31 CK in one pair put slot 1 nearly 2^32 CK after
+    # the last stamp before the pair, so an old field must not look young.
+    case.ready(READY_HIGH)
+    case.phase("ACT 2^32 + 2 CK after the last ACT of its rank, across one pair")
+    first = span_start(case, 0x1000_0200)
+    span_pairs(case, [((first, encode(ACT, 0, 0, 0)), (first + 4, encode(ACT, 2, 1, 1))),
+                      ((first + 4 + WIDE_STEP, encode(RD, 2, 1, 1)),
+                       (first + (1 << 32) + 2, encode(ACT, 0, 1, 0)))],
+               ((), ()))
+    assert case.recent[-1] == 0
+
+    spares = [(0, 0), (3, 0), (0, 7), (0x40, 0x13)]
+    for next_pair in (False, True):
+        where = "the pair after it" if next_pair else "slot 1 of the wide pair"
+        case.phase(f"rank, bank-group and bank fields 2^32 CK old, probed in {where}")
+        for index, kind in enumerate(SPAN_KINDS):
+            number = 2 * index + next_pair
+            target = (0x1000 + 0xF1 * number) << 16 | SPAN_POSITIONS[number % 9]
+            rank = number % 7
+            span_age_probe(case, target, kind, rank, span_fillers(number, {rank}), next_pair,
+                           spares[number % 4], number)
+        case.phase(f"last ACT 2^32 CK old at every offset, probed in {where}")
+        for index, offset in enumerate(SPAN_OFFSETS):
+            number = 3 * index + next_pair
+            rank = (number + 3) % 7
+            span_age_probe(case, (0x8000 + 0x133 * number) << 16 | offset, SPAN_KINDS[0], rank,
+                           span_fillers(number, {rank}), next_pair, spares[index % 4], number)
+
+    case.reg_write(m.ADDR_INTERVAL + m.REFRESH, 12500)
+    case.phase("ACT 2^32 - 2 CK after the REF of its rank, across one pair")
+    first = span_start(case, 0x3000_0200)
+    result = span_pairs(case, [((first, encode(REF, 0)), None),
+                               ((first + WIDE_STEP, encode(ACT, 1, 0, 0)),
+                                (first + (1 << 32) - 2, encode(ACT, 0, 1, 1)))],
+                        ((), {m.REFRESH})).slots[1]
+    assert (result.record.rule, result.record.measured) == (m.REFRESH, m.MEASURE_MAX)
+    assert case.recent[-1] == 0x80 | 1 << 5 | m.REFRESH
+
+    # Every REF offset meets every shortfall from 2^32, so the late command
+    # lands both in the REF's own tick and in an earlier one.
+    case.phase("refresh deadline passed 2^32 - 2 to 2^32 - 4099 CK after the REF")
+    number = 0
+    for offset in (0x0200, 0x0000, 0x0001, 0x03FF, 0x0FFE, 0x3FFF):
+        for back in (2, 3, 0x201, 0x1003):
+            rank = number % 7
+            span_refresh_probe(case, (0x5000 + 0x2C9 * number) << 16 | offset, rank,
+                               span_fillers(number, {rank}), back, None, number)
+            number += 1
+    case.phase("refresh deadline passed, the late command in the pair after the wide one")
+    for offset, back, late in ((0x0200, 2, 1), (0x0000, 2, 5), (0x03FF, 3, 100),
+                               (0x0FFE, 0x81, 559), (0x1000, 2, 40), (0x3FFF, 0x201, 7),
+                               (0x8001, 2, 300), (0xFFFF, 0x1003, 2)):
+        rank = number % 7
+        span_refresh_probe(case, (0x5000 + 0x2C9 * number) << 16 | offset, rank,
+                           span_fillers(number, {rank}), back, late, number)
+        number += 1
+    case.phase("REF on both chip selects, then ZQCS on both 2^32 CK later")
+    for late in (None, 12):
+        rank = number % 4
+        span_refresh_probe(case, (0x5000 + 0x2C9 * number) << 16 | 0x0200, rank,
+                           span_fillers(number, {rank, rank + 4}), 2, late, number, both=True)
+        number += 1
     case.finish()
     return case
 
