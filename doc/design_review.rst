@@ -142,8 +142,10 @@ flow and the sign-off configuration gave the findings below. Each row names
 the cause, the fix and the stage that now carries it, and the run that shows
 the result. Figures are at SS unless noted; the run records give the
 before-and-after by class. IR-15 to IR-19 are faults of the RTL and of an
-own measurement found after make signoff 7. Each RTL fault has a bench case
-that fails on the RTL before its fix and passes after it.
+own measurement found after make signoff 7, IR-20 a fault of the RTL
+found after make signoff 8, and IR-21 a weakness of the ECO seen in make
+signoff 9. Each RTL fault has a bench case that fails on the
+RTL before its fix and passes after it.
 
 .. list-table::
    :header-rows: 1
@@ -261,9 +263,10 @@ that fails on the RTL before its fix and passes after it.
        finds no routing violation and LVS no short.
      - Open. Read so far: none of the router's shorts has both of its nets
        drawn at the marker in the written DEF (an own probe); the spacing
-       markers were not probed. The round of make signoff 8, on the repaired
-       RTL's layout, ended at 0.
-     - ``runs/make-signoff-6.rst``, ``runs/make-signoff-8.rst``
+       markers were not probed. The rounds of make signoff 8 and 9, on the
+       repaired RTL's layouts, ended at 0.
+     - ``runs/make-signoff-6.rst``, ``runs/make-signoff-8.rst``,
+       ``runs/make-signoff-9.rst``
    * - IR-15
      - A reset acted only at the third clock edge after its pin fell: the pin
        reached only the D input of a plain two-flop synchronizer, so
@@ -301,3 +304,22 @@ that fails on the RTL before its fix and passes after it.
      - ``scripts/cell_report.tcl`` counts every step's hold buffers by name,
        with a figure for each class.
      - ``runs/make-signoff-8.rst``
+   * - IR-20
+     - A pair whose steps to slot 0 and on to slot 1 were each nearly 2^31 CK
+       put slot 1 nearly 2^32 CK after the last stamp before it, and the rank
+       state took that span as one modular difference. An ACT 2^32 + 2 CK
+       after the last ACT of its rank reported tRRD_S at 2 CK, and an ACT
+       2^32 - 2 CK after its rank's REF missed rule 25.
+     - Slot 1's ticks are the saturated sum of its two steps, and the far
+       bit of the refresh compare is decided from their unwrapped sum (RTL).
+     - bench run ``ages``
+   * - IR-21
+     - The ECO's slew repair moves the far loads of a net behind a new
+       buffer and can leave a scan input alone on the driver, which speeds
+       that hold path. Nothing re-times it: the round's own timer has no
+       parasitics for the new nets, and its hold steps act only on what
+       sign-off failed. In make signoff 9 this took ``primary_stamp[177]`` to
+       ``ages[25]/SI`` from +38.5 to +0.1 ps at FF.
+     - Open. A hold check with margin on the load pins of every net that a
+       round changes, ahead of its reroute, would cover it.
+     - ``runs/make-signoff-9.rst``

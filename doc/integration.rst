@@ -7,8 +7,8 @@ timing models for the slow and fast corners, the netlist, SPEF, the
 constraints of both modes and the skew schedule. The top must be able to place
 the four copies against the budgets below without reopening the block.
 
-The database of record is the eco variant of ``make signoff 8``
-(``runs/make-signoff-8.rst``), and the views were written from it by
+The database of record is the eco variant of ``make signoff 9``
+(``runs/make-signoff-9.rst``), and the views were written from it by
 ``make views``. Every figure below comes from the sign-off run of record on
 eco (``signoff run -D variant=eco``, in the chain of ``make signoff``), from
 ``make measure`` on the routed database, or from the views, as each table
@@ -116,62 +116,63 @@ and reg_clk.
      - Macro mean
    * - core_clk, func
      - SS
-     - 269.7
-     - 242.8
-     - 308.5
-     - 205.9
+     - 267.1
+     - 242.5
+     - 302.3
+     - 204.2
    * - core_clk, func
      - FF
-     - 172.2
-     - 152.9
-     - 203.4
-     - 127.5
+     - 170.6
+     - 153.2
+     - 199.1
+     - 126.2
    * - reg_clk, func
      - SS
-     - 201.2
-     - 191.0
-     - 232.2
+     - 116.5
+     - 114.7
+     - 117.8
      -
    * - reg_clk, func
      - FF
-     - 131.7
-     - 124.7
-     - 159.3
+     - 69.7
+     - 68.3
+     - 71.0
      -
    * - scan_clk to core domain, shift
      - SS
-     - 293.3
-     - 266.3
-     - 332.0
+     - 292.4
+     - 267.8
+     - 327.6
      - 229.4
    * - scan_clk to core domain, shift
      - FF
-     - 187.5
-     - 168.3
-     - 218.7
-     - 142.8
+     - 187.3
+     - 169.9
+     - 215.8
+     - 142.9
    * - scan_clk to register domain, shift
      - SS
-     - 261.5
-     - 251.2
-     - 292.4
+     - 263.3
+     - 261.6
+     - 264.7
      -
    * - scan_clk to register domain, shift
      - FF
-     - 179.3
-     - 172.3
-     - 206.9
+     - 167.8
+     - 166.4
+     - 169.1
      -
 
 Measured by ``scripts/clock_report.tcl`` with the flow's SPEF of eco. Every
-own clock target passes: insertion at most 332.0 ps (limit 350), skew
-outside the schedule 65.7 ps at SS in both modes (limit 80), capture and
-trigger port registers within 11.2 ps (limit 25). Sign-off measured 22.8 ps
+own clock target passes: insertion at most 327.6 ps (limit 350), skew
+outside the schedule 59.8 ps at SS in both modes (limit 80), capture and
+trigger port registers within 16.1 ps (limit 25). Sign-off measured 22.4 ps
 of core_clk port-register skew at SS (limit 55.6 ps). In shift mode the
-register domain is clocked 32 ps ahead of the core domain at SS. The hold of
+register domain is clocked 29 ps ahead of the core domain at SS. The hold of
 the crossing is met by the hold buffers that the global-route stage puts on
-the core-side crossing registers in ``u_reg_core``. The worst shift-mode hold
-at sign-off is +4.8 ps at FF, on a scan path inside the register domain.
+the core-side crossing registers in ``u_reg_core``. The worst hold at
+sign-off is +0.1 ps at FF in both modes, on a scan path inside the rank
+state.
 
 The skew schedule is ``signoff/skew_schedule.csv``, and its offsets are derived
 in the plan (Clocks, scan and resets, Clock skew schedule). Only the ten macros
@@ -189,44 +190,44 @@ macros, each to be met within 15 ps at SS. The tree stage builds to them
      - Routed at FF
    * - ``u_bank_table.u_table_w0_r0_h0``
      - -60
-     - -67.9
-     - -48.0
+     - -64.9
+     - -45.9
    * - ``u_bank_table.u_table_w0_r0_h1``
      - -60
-     - -67.8
-     - -47.8
+     - -65.3
+     - -46.3
    * - ``u_bank_table.u_table_w0_r1_h0``
      - -60
-     - -64.3
-     - -45.1
+     - -64.1
+     - -44.8
    * - ``u_bank_table.u_table_w0_r1_h1``
      - -60
-     - -63.8
-     - -44.5
+     - -64.6
+     - -45.1
    * - ``u_bank_table.u_table_w1_r0_h0``
      - -60
-     - -69.1
-     - -48.6
+     - -67.2
+     - -47.9
    * - ``u_bank_table.u_table_w1_r0_h1``
      - -60
-     - -68.7
-     - -48.2
+     - -67.3
+     - -48.1
    * - ``u_bank_table.u_table_w1_r1_h0``
      - -60
-     - -65.0
-     - -45.4
+     - -63.1
+     - -44.2
    * - ``u_bank_table.u_table_w1_r1_h1``
      - -60
-     - -66.2
-     - -46.4
+     - -64.2
+     - -45.1
    * - ``u_record_fifo.u_fifo0``
      - -50
-     - -52.0
-     - -35.6
+     - -54.5
+     - -38.1
    * - ``u_record_fifo.u_fifo1``
      - -50
-     - -53.9
-     - -37.5
+     - -54.7
+     - -38.2
 
 The offsets are the same in both modes, because the modes share the tree
 below the clock muxes. A top that balances its tree to the mean register
@@ -318,7 +319,7 @@ With ``scan_mode`` high both clock muxes select scan_clk and the internal
 resets are held off. With ``scan_en`` high every flop takes its scan input and
 every clock gate is open. scan_clk runs at 200 MHz. Each flop has only an
 inverted output, so a chain of odd length inverts. The chains below are those of
-``build/elmali_tcm/scan_chains.txt`` of ``make signoff 8``, and the scan shift
+``build/elmali_tcm/scan_chains.txt`` of ``make signoff 9``, and the scan shift
 simulation of ``make measure`` on the routed netlist passes on all eight.
 
 .. list-table:: Scan chains (9,049 flops)
@@ -344,7 +345,7 @@ simulation of ``make measure`` on the routed netlist passes on all eight.
 Power
 -----
 
-The sign-off run of record on eco gives 85.1 mW for one copy on the workload
+The sign-off run of record on eco gives 84.9 mW for one copy on the workload
 run of the testbench (func mode, TT, core_clk at 1.112 ns), 63.0 mW of it in
 the ten macros. The macro figure is no real estimate. The kit's fakeregfile
 Liberty is a placeholder that gives each macro about 5.0 mW on the workload
@@ -360,15 +361,15 @@ left out.
      - One copy
      - Four copies
    * - Sign-off run of record on eco
-     - 85.1
-     - 340.4
+     - 84.9
+     - 339.8
    * - Of it, the ten macros
      - 63.0
      - 252.0
    * - Standard cells of that run plus the requirements' macro power
        (13.2 mW per copy), an estimate
-     - 35.3
-     - 141.3
+     - 35.1
+     - 140.6
 
 Power grid
 ----------
@@ -407,18 +408,18 @@ straps cross it at these heights in its own frame, whatever its orientation.
      - Run
    * - Kit placeholder Liberty plus the requirements' estimate (63.0 mW in
        the macros)
-     - 2.35% (16.5 mV, ``u_table_w1_r1_h0``)
-     - 2.48% (17.4 mV, ``u_table_w0_r1_h1``)
-     - 0.65% VDD, 0.52% VSS
+     - 2.35% (16.4 mV, ``u_table_w1_r1_h0``)
+     - 2.47% (17.3 mV, ``u_table_w0_r1_h1``)
+     - 0.65% VDD, 0.53% VSS
      - Sign-off run of record on eco
    * - Requirements' estimate alone (1.2 and 1.8 mW per macro)
-     - 0.74% (5.18 mV, ``clkbuf_macro_2``)
-     - 0.76% (5.29 mV, ``clkbuf_macro_3``)
-     - 2.26% VDD, 2.24% VSS
+     - 0.80% (5.60 mV, ``clkbuf_macro_3``)
+     - 0.76% (5.30 mV, ``clkbuf_macro_3``)
+     - 2.20% VDD, 2.24% VSS
      - ``make ir-design`` on eco (own PSM run, in ``make measure``)
 
 Both worst points of the first row lie at the table macros. In the voltage
-maps of the same run every standard cell stays within 1.21% on VDD and 1.23%
+maps of the same run every standard cell stays within 1.32% on VDD and 1.21%
 on VSS, so the first row is set by the placeholder macro power. The share left
 to the chip is 3% less the block's drop on the same rail. The second row is
 the one that the chip grid should be designed against.

@@ -356,8 +356,8 @@ standard cells by the floorplan's count, so the core needs (8,255 + 2,435) /
 0.54 = 19,796 um2. On the placement grid that is a core of 114.534 by 172.800
 um (19,791 um2, 54.01%), and with a 1.08 um margin on every side the die is
 116.694 by 174.960 um (20,417 um2, aspect 1.4993). The repaired RTL of commit
-7f53194 synthesizes to 8,290 um2 by the same count, which fills the fixed core
-to 54.19%. The plan's first estimate
+9b5907c synthesizes to 8,323 um2 by the same count, which fills the fixed core
+to 54.35%. The plan's first estimate
 of 5,500 um2 of cells (a die near 100 by 150 um) was low, mainly because the
 rank register file holds about half the flops. For the same reason the planned
 size is about 65,000 instances and not the first estimate of 48,000. The frozen

@@ -115,7 +115,11 @@ Runs
        0x7FFFFFF0 and a short one), ending in an ACT 0, 20 or 73 CK or a RD 10
        or 21 CK past the first ACT's stamp modulo 2^32, none of which may
        violate, after positive controls of the same shape within one tick.
-     - DR-1, DR-7, DR-9, IR-18
+       Pairs whose two steps are each nearly 2^31 CK: rank and bank-group
+       fields read 2^32 + 2 to 2^32 + 200 CK after they were written, and
+       refresh deadlines passed by nearly 2^32 CK, with the later command in
+       slot 1 of that pair or in slot 0 of the next, at offsets across a tick.
+     - DR-1, DR-7, DR-9, IR-18, IR-20
    * - ``+test=records``
      - Random ``rec_ready``, a receiver that raises ``rec_ready`` only after it
        sees ``rec_valid``, records of several pairs held back and drained in

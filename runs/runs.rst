@@ -322,3 +322,25 @@ macros.
      - 0 (drc, routing pass); router's own count 0
      - 9,833.4
      - 70,908
+   * - `make-signoff-9 <make-signoff-9.rst>`_ (base)
+     - 9b5907c
+     - layout of the rank state's span repair from a clean checkout, routed,
+       sign-off run (lock compared); failed 6 slew pins
+     - +15.7 (sign-off)
+     - 0
+     - +1.6 FF shift, +1.6 FF func (sign-off)
+     - 0
+     - 0 (drc, routing pass)
+     - 9,806.1
+     - 70,940
+   * - `make-signoff-9 <make-signoff-9.rst>`_ (eco)
+     - same
+     - ECO round for slew (8 instances, 14 nets), run of record, SIGNOFF PASS
+       with the lock compared and the committed views equal
+     - +15.7 (sign-off)
+     - 0
+     - +0.1 FF shift, +0.1 FF func (sign-off)
+     - 0
+     - 0 (drc, routing pass); router's own count 0
+     - 9,806.7
+     - 70,948
