@@ -123,6 +123,17 @@ The lock was compared, the three committed views (6c9f151) equal the ones
 just built (LEF equal, 0 Liberty entries differ), and every slack, power,
 drop and cell figure of the run equals the second invocation's.
 
+One invocation from a clean checkout
+------------------------------------
+
+With the views committed, ``make signoff NUM_CORES=12`` ran once more in a
+second fresh clone, of bffb5d7, with ``build/`` a link to an empty cache
+folder, and ended with exit 0 after 1 h 59 min (flow 61 min, then the
+chain): the routed database had the same checksum as in the first clone, the
+base failed only electrical, the same ECO round (8 instances) gave eco, and
+eco passed with 29 checks, every figure of its report, ``runs/signoff.csv``
+and ``make measure`` equal to the ones above.
+
 Own checks on eco
 -----------------
 
@@ -182,10 +193,10 @@ Before and after by class
      - 17, 28
      - 8, 14
 
-What failed or went unchecked: the flow stages and the first ``make
-signoff`` ran as separate invocations in one build, and the views had to be
-committed between invocations, so no single invocation ran from a clean
-checkout to the verdict of record. Hold at FF has +0.1 ps, made by the ECO's
+What failed or went unchecked: in the first clone the flow stages and the
+first ``make signoff`` ran as separate invocations, and the views had to be
+committed before the verdict; the second clone's single invocation repeated
+it. Hold at FF has +0.1 ps, made by the ECO's
 own slew repair; the ECO has no step that re-times hold on the nets it
 changes. The bench runs the RTL at STAMP_WIDTH 12 only. The path from a reset
 pin through the synchronizer stages' preset and clear arcs is not timed

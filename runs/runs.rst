@@ -344,3 +344,14 @@ macros.
      - 0 (drc, routing pass); router's own count 0
      - 9,806.7
      - 70,948
+   * - `make-signoff-9 <make-signoff-9.rst>`_ (clean checkout)
+     - same
+     - one uninterrupted make signoff from a fresh clone of bffb5d7 (1 h 59
+       min), SIGNOFF PASS on eco with every figure equal to the run above
+     - +15.7 (sign-off)
+     - 0
+     - +0.1 FF shift, +0.1 FF func (sign-off)
+     - 0
+     - 0 (drc, routing pass); router's own count 0
+     - 9,806.7
+     - 70,948

@@ -29,9 +29,10 @@ the ECO has no step that re-times hold on the nets it changes (IR-21). The
 path from a reset pin through the synchronizer stages' preset and clear arcs
 to the gated outputs is not timed, because the timer does not follow those
 arcs (IR-15).
-The bench runs the RTL at STAMP_WIDTH 12 only. No single invocation of `make
-signoff` ran from a clean checkout to the verdict of record, since the views
-of a new layout are committed between invocations (run record). CI (`.ci/run`,
+The bench runs the RTL at STAMP_WIDTH 12 only. One uninterrupted `make
+signoff NUM_CORES=12` in a fresh clone of bffb5d7 ran from the clean checkout
+to SIGNOFF PASS and exit 0 in 1 h 59 min, with every sign-off and own figure
+equal to the ones above. CI (`.ci/run`,
 which calls `make ci`) passed in a fresh clone of 6c9f151 with an empty
 environment (11 minutes at 8 threads, beside the make signoff run).
 
@@ -164,7 +165,7 @@ project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
 | `make views` | Hand-off views of the variant of record in `build/elmali_tcm/views`: Liberty for each corner in a session of its own, abstract LEF, netlist, SDC, skew schedule and GDS (the chain adds the SPEF of each corner) |
 | `make four-copy` | Four copies of the views in a trial chip: legality, supply pins on the chip's M8 straps, port budgets at SS and FF through the models, and the model's arcs against the routed block |
 | `make ir-design` | Static IR drop at the requirements' macro powers (part of `make measure`) |
-| `make signoff` | Every stage from a clean checkout, then `scripts/signoff_chain.sh`: the sign-off run of each variant (after its views), an ECO round on what it failed, until a variant passes, a round changes nothing, a variant fails only the comparison with the committed views, or four rounds have run; then the four-copy check and `make measure` on the variant of record (in make signoff 9 the flow took 51 min and the chain 68 min at `NUM_CORES=12`; a detailed route needs about 27 GB, so run nothing else that routes beside it). On a routed build it starts again at the base's sign-off, since the finish target merges the GDS anew |
+| `make signoff` | Every stage from a clean checkout, then `scripts/signoff_chain.sh`: the sign-off run of each variant (after its views), an ECO round on what it failed, until a variant passes, a round changes nothing, a variant fails only the comparison with the committed views, or four rounds have run; then the four-copy check and `make measure` on the variant of record (in make signoff 9, 1 h 59 min at `NUM_CORES=12` from a clean checkout, the flow about an hour of it; a detailed route needs about 27 GB, so run nothing else that routes beside it). On a routed build it starts again at the base's sign-off, since the finish target merges the GDS anew |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from
 committed files by `make signoff`.
