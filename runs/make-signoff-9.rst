@@ -129,7 +129,8 @@ One invocation from a clean checkout
 With the views committed, ``make signoff NUM_CORES=12`` ran once more in a
 second fresh clone, of bffb5d7, with ``build/`` a link to an empty cache
 folder, and ended with exit 0 after 1 h 59 min (flow 61 min, then the
-chain): the routed database had the same checksum as in the first clone, the
+chain): the detailed route wrote a database of the same checksum as in the
+first clone, the
 base failed only electrical, the same ECO round (8 instances) gave eco, and
 eco passed with 29 checks, every figure of its report, ``runs/signoff.csv``
 and ``make measure`` equal to the ones above.
